@@ -1,0 +1,558 @@
+=====================================
+GNF engine specification
+=====================================
+
+The GNF engine is the overlap-region muon graph-network fusion engine of the
+Level-1 muon trigger ASIC. One engine takes the stubs of one bunch crossing of
+one overlap sector, builds a graph of up to 16 nodes, runs two message-passing
+layers and an output head on an array of 32 INT8 multiply-accumulate lanes, and
+sends its three best candidates out. The trigger is time-multiplexed, so a new
+crossing reaches an engine every 350 cycles of the compute clock. The ASIC
+carries fourteen engines.
+
+The engine is delivered as one flat ASAP7 hard macro, ``gnf_engine``, closed at
+1.002 GHz (0.998 ns) at SS, 0.63 V, 100 C with on-chip variation. Ports,
+registers and the AHB memory map are given in the interface description. The
+Python reference model under ``model/`` is the executable form of this
+document, and every result of the engine is bit-exact against it.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Compute clock ``core_clk``
+     - 0.998 ns (1.002 GHz, 25 times the bunch-crossing clock)
+   * - Fabric clock ``fab_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``core_clk``
+   * - Uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Port budgets
+     - stub inputs 400 ps, candidate outputs 500 ps, AHB 1.8 ns each way
+   * - Modes
+     - ``func`` (both clocks at speed) and ``shift`` (scan shift, both clocks at 10 ns)
+   * - Corners
+     - setup and hold at SS 0.63 V 100 C, hold also at FF
+   * - Event interval
+     - one event every 350 cycles, sustained
+   * - Latency
+     - at most 400 cycles from an event's last stub to its candidates
+   * - Outline
+     - 2:1 landscape rectangle, 56% starting utilization, fixed at RTL freeze
+   * - Routing
+     - signals on M1 to M7, M8 and M9 for power only
+   * - Threshold voltage
+     - LVT, with SLVT on at most 25% of cells
+   * - Static IR drop
+     - under 3% per rail, with 4 mW per 64x256, 2 mW per 128x64 and 1.5 mW per 256x32 macro
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``stub_input`` (two)
+     - registers a stub stream at the port, frames its events and queues the accepted stubs
+   * - ``node_builder``
+     - pairs barrel and endcap events, converts stubs to node records, writes the stub buffers
+   * - ``edge_finder``
+     - walks the 120 node pairs against the template macros and fills the adjacency matrix
+   * - ``node_file``
+     - the working copy of the node records: features h, projections P and message sums S
+   * - ``edge_gather``
+     - forms the messages of each destination node through the gather crossbar
+   * - ``weight_fetch``
+     - reads the weight macros and registers the word at the macro and at each lane cluster
+   * - ``mac_array`` and ``mac_lane``
+     - 32 INT8 multiply-accumulate lanes in two clusters of 16
+   * - ``sequencer``
+     - runs the passes of the network and hands events from the front end to the array
+   * - ``candidate_sorter``
+     - keeps the three best nodes, reads their stub words back and drives the candidate streams
+   * - ``ahb_slave``, ``ahb_bridge``, ``config_regs``
+     - AHB-Lite slave on ``fab_clk``, the crossing to ``core_clk``, and the registers and memory access
+   * - wrappers
+     - ``sram_256x32``, ``sram_128x64``, ``sram_64x256``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+
+Everything but the AHB slave runs on ``core_clk``, the six SRAM macros
+included.
+
+Stub word
+=========
+
+Both stub streams carry 32-bit words with the same fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:29
+     - ``layer``
+     - station layer within the detector, 0 to 7
+   * - 28:24
+     - ``chamber``
+     - chamber number in the sector, 0 to 31
+   * - 23:13
+     - ``local_phi``
+     - position across the chamber, unsigned
+   * - 12:6
+     - ``local_eta``
+     - position along the chamber, unsigned
+   * - 5:3
+     - ``bend``
+     - bending angle, two's complement
+   * - 2:0
+     - ``quality``
+     - 1 to 7 for a stub, 0 for the null marker
+
+A word with ``quality`` 0 is a null word and never becomes a node. A stream
+with no stubs in an event sends one null word with ``last``.
+
+Events and pairing
+==================
+
+A stream event is the run of valid words up to and including the word with
+``last``. Words need not be on consecutive cycles. The link guarantees two
+rules, and every figure in this document holds only while they hold:
+
+* the ``last`` words of the barrel and endcap events of one crossing arrive
+  within 64 cycles of each other (the pairing window);
+* for any events k and k+m, the later ``last`` of event k+m arrives at least
+  350m - 64 cycles after the later ``last`` of event k (one event per
+  350-cycle slot, with a jitter of up to 64 cycles inside the slot).
+
+An accepted stub is a valid, non-null word. Each stream keeps the first eight
+accepted stubs of its event. Further accepted stubs of the event are counted in
+``STUB_DROP_COUNT`` and discarded. The kept stubs, the ``last`` marker and the
+arrival cycle of the ``last`` word enter the stream's queue of nine entries.
+
+Pairing is decided on the arrival cycles of the ``last`` words. A barrel event
+and an endcap event pair when their ``last`` words arrive within 64 cycles of
+each other, both cycles included. A stream event whose ``last`` word has found
+no partner 64 cycles after its arrival is dropped and counted in
+``UNPAIRED_COUNT``. When a second ``last`` arrives on a stream whose previous
+event is still unpaired, the previous event is dropped. ``last`` words that
+arrive in the same cycle pair. A paired crossing is an event of the engine and
+takes the next engine event number, which counts paired events from 0 after a
+core reset and wraps at 256.
+
+Stream queue overflow
+---------------------
+
+Under the link rules a stream queue holds at most one whole event beyond the
+one being built. If a kept stub arrives while fewer than two queue entries are
+free, the stub is discarded, the stream drops every word up to and including
+its next ``last``, and the partial event in the queue is closed as dropped.
+That ``last`` takes no part in pairing, so the other stream's event of that
+crossing is also dropped at the end of its window. Both drops are counted in
+``UNPAIRED_COUNT``. The reference model covers traffic within the link rules
+only.
+
+Node records
+============
+
+Nodes 0 to 7 are the kept barrel stubs in arrival order and nodes 8 to 15 the
+kept endcap stubs in arrival order. A node that was not filled is absent. Each
+node has a 4-bit layer (``{stream, layer}``, with barrel 0 and endcap 1), a
+12-bit sector phi, a 10-bit sector eta and eight INT8 features. The sector
+geometry is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Barrel stub
+     - Endcap stub
+   * - phi
+     - 96 chamber + floor(local_phi / 8)
+     - 96 chamber + floor(local_phi / 8) + 48
+   * - eta
+     - 3 local_eta + 16 layer
+     - 1000 - 4 local_eta - 16 layer
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Value
+   * - h0
+     - floor(phi / 32) - 64
+   * - h1
+     - floor(eta / 8) - 64
+   * - h2
+     - 16 bend
+   * - h3
+     - 16 quality - 64
+   * - h4
+     - 16 layer - 56
+   * - h5
+     - -64 for barrel, +64 for endcap
+   * - h6
+     - 16 (local_phi mod 8) - 56
+   * - h7
+     - 8 (local_eta mod 16) - 60
+
+Every feature lies in -128 to 127. An absent node has all features 0.
+
+Each kept stub word is written to its stream's stub buffer at address
+``{slot, index}``, where ``index`` is the stub's position in its stream event
+(0 to 7) and ``slot`` is a 5-bit count of the stream's events, incremented when
+an event is closed, paired or dropped. A stub word therefore stays in the
+buffer for 32 events of its stream.
+
+Edge templates
+==============
+
+A template T(a, b) is a 64-bit word for the directed edge from a source node of
+layer a to a destination node of layer b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``dphi_min``, signed
+   * - 31:16
+     - ``dphi_max``, signed
+   * - 47:32
+     - ``deta_min``, signed
+   * - 63:48
+     - ``deta_max``, signed
+
+The edge s to d exists when ``dphi_min <= phi_d - phi_s <= dphi_max`` and
+``deta_min <= eta_d - eta_s <= deta_max``. A template with a minimum above its
+maximum allows no edge.
+
+The edge finder walks the 120 pairs (i, j) with i < j in the order (0, 1),
+(0, 2) up to (0, 15), then (1, 2) and so on to (14, 15). A pair with an absent
+node gives no edge. For each pair it tests the edge i to j with T(layer_i,
+layer_j) and then the edge j to i with T(layer_j, layer_i). The first 64 edges
+found in this order are kept in the adjacency matrix. Later edges are counted
+in ``EDGE_DROP_COUNT`` and discarded. In this order the in-edges of every
+destination are met in ascending source order.
+
+Template storage
+----------------
+
+The 256 templates are stored in the two 128x64 macros so that both directions
+of a pair are read at one address in one cycle. For an ordered layer pair
+(a, b), let d = (b - a) mod 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Macro
+     - Address
+   * - d in 1 to 7
+     - ``u_template0``
+     - ``{a, d[2:0]}``
+   * - d in 9 to 15
+     - ``u_template1``
+     - ``{b, (16 - d)[2:0]}``
+   * - d = 8 and a < 8
+     - ``u_template0``
+     - ``{a, 3'b000}``
+   * - d = 8 and a >= 8
+     - ``u_template1``
+     - ``{b, 3'b000}``
+   * - d = 0 and a < 8
+     - ``u_template0``
+     - ``{1'b1, a[2:0], 3'b000}``
+   * - d = 0 and a >= 8
+     - ``u_template1``
+     - ``{1'b1, a[2:0], 3'b000}``
+
+The AHB port sees the templates as one table in (a, b) order, and the
+configuration logic applies this mapping. For a node pair the edge finder reads
+the address of T(layer_i, layer_j) from both macros. Outside the d = 0 case,
+the macro that holds T(layer_i, layer_j) returns it and the other returns
+T(layer_j, layer_i). For d = 0 both directions use the one template.
+
+Network
+=======
+
+The network runs on the node features h of an event. All arithmetic is on
+signed integers and is exact: the 24-bit accumulators cannot overflow with
+INT8 operands and at most 17 terms.
+
+Requantization of an accumulator value x by a shift s gives
+``r(x, s) = floor((x + 2^(s-1)) / 2^s)`` for s from 1 to 15 and ``x`` for
+s = 0, that is an arithmetic shift that rounds half up. ``sat8`` clamps to
+-128 to 127, ``sat12`` to -2048 to 2047 and ``satu9`` to 0 to 511.
+``relu`` takes the larger of the value and 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation, for every node n and output feature o
+     - MACs
+   * - layer l projection
+     - P[n][o] = sat8(r(sum_k Wp_l[o][k] h[n][k], s_proj_l))
+     - 1,024
+   * - layer l gather
+     - S[d] = 0, then for each in-edge s of d in ascending s, S[d][o] = sat12(S[d][o] + P[s][o] - P[d][o])
+     - none
+   * - layer l update
+     - h[n][o] = relu(sat8(r(sum_k Wu_l[o][k] x[n][k], s_update_l)))
+     - 2,176
+   * - head hidden
+     - g[n][o] = relu(sat8(r(sum_k Wh1[o][k] h[n][k], s_hidden)))
+     - 1,024
+   * - head output
+     - score[n] = sat8(r(sum_k Wh2[0][k] g[n][k], s_score)) and pt[n] = satu9(r(sum_k Wh2[1][k] g[n][k], s_pt))
+     - 256
+
+Layers run for l = 1 and then l = 2 with the same adjacency matrix. The update
+input x has 17 entries: x[n][k] = h[n][k] for k from 0 to 7, x[n][8 + f] =
+q[n][f] = sat8(r(S[n][f], s_sum_l)) for f from 0 to 7, and x[n][16] = 64, which
+multiplies the bias weight. The message P[s][o] - P[d][o] has nine bits. Each
+message is saturated into the sum on its own, so the order of the in-edges
+matters: with S = 1,900 and messages +200 and -200 the sum is 1,847.
+
+The total is 7,680 multiply-accumulates per event. ``pt`` is in steps of
+0.5 GeV. All weights and shifts of an event come from one weight set.
+
+Weight memory
+=============
+
+Each 64x256 weight macro holds four weight sets of 16 words. Set s occupies
+words 16s to 16s + 15. ``u_weight0`` holds the rows of output features 0 to 3
+and ``u_weight1`` those of 4 to 7. Byte 8 o' + k of a word (bits 64 o' + 8 k + 7
+down to 64 o' + 8 k) holds the weight of local output o' (0 to 3, feature
+4c + o' in macro c) and input k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - Wp_1, inputs 0 to 7
+   * - 1, 2
+     - Wu_1, inputs 0 to 7 and 8 to 15
+   * - 3
+     - Wu_1 bias (input 16) at byte 8 o'; other bytes unused
+   * - 4
+     - Wp_2
+   * - 5, 6, 7
+     - Wu_2, as words 1 to 3
+   * - 8
+     - Wh1
+   * - 9
+     - Wh2, score row at bytes 0 to 7 and pt row at bytes 8 to 15, the same in both macros
+   * - 10 to 15
+     - unused
+
+The nine shifts of a set are held in the set's two shift registers. An event
+takes the set index from ``CONTROL.weight_set`` when its compute starts and
+uses that set's weights and shifts to its end. A set is held from that cycle
+until the event's head output pass has read its last weight.
+
+Lane array
+==========
+
+The array has 32 lanes in two clusters of 16. Lane j is in cluster c = j / 16
+(north cluster 0, south cluster 1, beside ``u_weight0`` and ``u_weight1``). For
+the 8-output passes lane j computes output feature 4c + (j mod 4) of node slot
+(j / 4) mod 4, so a pass covers the four nodes of one group (nodes 4g to
+4g + 3). A pass takes K cycles, 8 for projections and the hidden layer and 17
+for updates. For the head output, lane j takes node 8c + (j mod 16) / 2 and
+output j mod 2, so one 8-cycle pass covers all 16 nodes.
+
+Each lane multiplies an INT8 operand by an INT8 weight and accumulates into a
+24-bit register, which is cleared by the first product of a pass. The
+accumulate add with its clear multiplexer is a one-cycle loop. At the end of a
+pass the accumulator is requantized, saturated, passed through ReLU where the
+step asks for it, and written back to the node file.
+
+The weight word is registered at the macro and again at each cluster, so no
+wire of the 256-bit word crosses the array in one cycle.
+
+Schedule
+========
+
+The sequencer runs the passes of one event in this order. Each step starts as
+soon as its inputs are written.
+
+#. Compute starts when the node records of the event are complete and the
+   working copy is free. The features are copied into the working copy.
+#. Layer 1 projection, four passes, while the edge finder works.
+#. Once the adjacency matrix is complete and P is written, layer 1 gather. The
+   four destination groups are gathered in order of readiness, fewest in-edge
+   cycles first, and the update pass of a group starts as soon as its sums are
+   complete and the array is free.
+#. Layer 2 projection, four passes, in the same group order, once every layer 1
+   gather is done.
+#. Layer 2 gather and update, as layer 1.
+#. Head hidden, four passes, once every layer 2 gather is done.
+#. Head output, one dense pass.
+#. Sorting, read-back of the stub words and output.
+
+The gather of a destination takes one cycle for each two in-edges, and one
+cycle when it has none. Two messages are added in one cycle, one after the
+other, each with its own 12-bit saturation.
+
+The worst event has 16 nodes arriving in the last 8 cycles and 60 edges into
+nodes 0 to 3. Its budget, with cycle 0 at the later ``last`` word, is below.
+These figures are estimates until the testbench measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ends by cycle
+   * - node records complete
+     - 4
+   * - layer 1 projection
+     - 42
+   * - edge finder, 120 pairs
+     - 128
+   * - layer 1 gather and update
+     - 205
+   * - layer 2 projection
+     - 237
+   * - layer 2 gather and update
+     - 315
+   * - head hidden and output
+     - 360
+   * - sort, read-back, output
+     - 372
+
+Node records have two copies. The building copy in the front end is filled as
+stubs arrive and is read by the edge finder. The working copy holds h, P (and
+later g) and S of the event in compute. The adjacency matrix is double
+buffered. The stream queues hold the next event's stubs while the building
+copy is still in use.
+
+Candidate sorter and output
+===========================
+
+The sorter takes the score and pt of every present node after the head output
+pass and keeps the three present nodes with the highest score, ties going to
+the lower node index. It reads their stub words back from the stub buffers,
+where read-back has priority over stub writes, and sends one word on each of
+the three candidate streams in the same cycle. ``candidate0`` carries the best
+node. Every engine event gives exactly one such cycle, in event order, and a
+stream with no candidate sends a word with ``present`` 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - ``present``
+   * - 62:59
+     - node index
+   * - 58:51
+     - engine event number
+   * - 50:42
+     - ``pt``
+   * - 41:34
+     - ``score``
+   * - 33:32
+     - 0
+   * - 31:0
+     - the stub word of the node
+
+A word with ``present`` 0 carries the event number and zeros elsewhere.
+
+Latency is counted from the cycle of the later ``last`` word of the event to
+the cycle of its candidate words.
+
+Clocks, resets and test
+=======================
+
+``core_clk`` clocks the whole engine but the AHB slave, which runs on
+``fab_clk``. The only crossing is the request and acknowledge handshake of the
+AHB bridge. The fabric side holds address, control and write data stable while
+its request is high, and the core side holds read data and response stable
+while its acknowledge is high. Request, acknowledge and the core's ready flag
+cross through two-stage ``sync_cell`` synchronizers.
+
+Each reset pin asserts asynchronously. Its ``reset_sync`` drives a plain
+distribution flip-flop, and all functional flip-flops of the domain use that
+flip-flop's output as a synchronous reset, so assertion is also synchronous
+and all registers of a domain leave or enter reset on one clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - In reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - from the second ``core_clk`` rising edge after the pin falls until the third rising edge after it rises
+     - 16 ns, so that the fabric side sees the core leave service
+   * - ``fab_rst_n``
+     - from the second ``fab_clk`` rising edge after the pin falls until the third rising edge after it rises
+     - 12 ns (three ``fab_clk`` cycles)
+
+A core reset alone clears every event in flight, the registers and counters,
+the stream queues and the pairing state. Candidate streams stay idle in reset.
+The SRAM contents are kept. After the reset each stream drops its words up to
+and including the first ``last`` word that it sees, so a partial event is never
+used. While the core is in reset the AHB port answers every transfer with
+ERROR.
+
+A fabric reset alone returns the AHB port to idle. A request that the core has
+already taken completes in the core. The handshake's address and data
+registers have no reset and hold their value through a fabric reset. After the
+fabric reset the slave waits for the acknowledge to fall before it starts a new
+request, stretching the transfer with wait states.
+
+Every clock gate is an ICGx1 cell behind the ``clock_gate`` wrapper, with its
+test enable on ``scan_en``. Every gate enable is forced on while its domain is
+in reset, so gated registers see the synchronous reset.
+
+For test, every flip-flop but those of the reset synchronizers is a scan
+flip-flop (SDFHx1). Sixteen chains are stitched by location within clock-gate
+branches. Chain 15 holds the ``fab_clk`` flip-flops and chains 0 to 14 the
+``core_clk`` ones. In ``scan_mode`` the reset synchronizers are bypassed, so
+each domain's reset comes straight from its pin.
+
+Floorplan
+=========
+
+The macro is a 2:1 landscape rectangle, so the stub-to-candidate flow runs
+along its long side. The stub streams enter on the west edge, the candidate
+streams leave on the east edge, and AHB, clocks, resets and scan are on the
+north edge.
+
+.. code-block:: text
+
+    N:  ahb_* fab_clk fab_rst_n core_clk core_rst_n scan_*
+   +-----------------------------------------------------------------------+
+   | SB_B     node      T0      node file      lanes 0-15     W0     cand   |
+   |          builder   edge    h / P / S      outputs 0-3           regs   |
+   | stub in  queues    finder  bit slices     ...........    chan   sort   |
+   |                    T1      gather xbar    lanes 16-31                  |
+   | SB_E                                      outputs 4-7    W1            |
+   +-----------------------------------------------------------------------+
+    W: stub_*                                                 E: candidate*
+
+* The stub buffers sit in the west corners with their pins facing east toward
+  the node builder. The stub input registers sit between them, next to the stub
+  pins.
+* The template macros sit north and south of the edge finder, pins facing it.
+* The node file is in the middle as bit slices: for each feature bit, a column
+  of the 16 node registers of h, P and S, so that each bit's crossbar and
+  operand multiplexers stay inside the column.
+* The weight macros are stacked at the east end of the lane array, pins facing
+  west, each beside the cluster of its four output features.
+* Candidate registers and pins are at the east edge. Candidate data pass the
+  channel between the weight macros.
+
+The derivation of the outline from the first synthesis is kept in the
+floorplan section of the run records.

@@ -1,0 +1,70 @@
+====================
+GNF engine test plan
+====================
+
+The engine is verified at its ports by a self-checking testbench,
+``tb/gnf_engine_tb.sv``, against vectors that the reference model writes. The
+model (``model/``) implements the specification and the interface description
+directly, with no knowledge of the RTL. ``python3 -m model.generate`` rewrites
+every case under ``tests/cases/``, and the committed cases are its output.
+
+Case files
+==========
+
+Each case is a folder ``tests/cases/NAME`` with four text files of hexadecimal
+fields separated by single spaces. Cycles count ``core_clk`` cycles of the
+stream stimulus, from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Fields
+   * - ``ahb.hex``
+     - AHB write
+     - ``CYCLE ADDR DATA``: before stimulus cycle ``CYCLE`` is applied, the testbench holds the streams idle, writes ``DATA`` to byte address ``ADDR`` and checks for OKAY, then continues
+   * - ``stim.hex``
+     - stimulus cycle
+     - ``BV BL BDATA EV EL EDATA RST``: barrel valid, last and data, endcap valid, last and data, and the level of ``core_rst_n`` in that cycle
+   * - ``expect.hex``
+     - engine event, in order
+     - ``NUMBER LAST C0 C1 C2 ALT0 ALT1 ALT2``: engine event number, stimulus cycle of the later ``last`` word, the three candidate words, and an alternative set of three words (equal to the first where there is no alternative)
+   * - ``counts.hex``
+     - case
+     - ``EVENTS UNPAIRED STUBS EDGES``: the four counters at the end of the case, counted from the last core reset
+
+Writes in ``ahb.hex`` are placed only where the engine is idle and no stream
+event is open, so holding the streams there changes no result. A case that
+changes the weight set while events run gives the result under the old set as
+the main words and under the new set as the alternative. An event may match
+either, but once one event matches the alternative, every later event of the
+case must.
+
+Every case begins with a null word with ``last`` on each stream after the
+engine is enabled, because the streams drop words through their first ``last``
+after enabling and after each core reset. Core resets in ``stim.hex`` last at
+least the minimum length and are placed at least 450 cycles after the previous
+event's later ``last``, so no earlier event is in flight. After a core reset
+the case rewrites the registers in ``ahb.hex``, since the reset clears them.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases and checks
+   * - ``test=workload``
+     - sustained events every 350 cycles; prints ``FIGURE interval_cycles N``, the longest spacing of consecutive candidate outputs
+   * - ``test=latency``
+     - the worst-case event, events at the shortest spacing that the link rules allow after a worst-case event, and three back-to-back late events; prints ``FIGURE latency_cycles N``, the longest latency seen
+   * - ``test=random``
+     - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways
+   * - ``test=pairing``
+     - a missing ``last``, skewed streams, a reset that would join neighbouring crossings, an idle cycle inside an event after a reset
+   * - ``test=ahb``
+     - weight and template load and read-back, every ERROR case, writes around a weight-set switch, shifts per set
+   * - ``test=resets``
+     - each reset alone in mid-traffic and in mid-transfer, both together, at minimum length, in each cycle of a transfer between the clocks, and an access in the first cycle after each reset ends
