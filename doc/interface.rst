@@ -133,10 +133,11 @@ Stub streams
 A stream has no ready. A word is taken in every cycle in which ``valid`` is
 high, and ``last`` marks the final word of a stream event. The link rules, the
 pairing window and the drop rules are in the specification. The engine takes
-stubs only while ``CONTROL.enable`` is 1. After the engine is enabled, and
-after every core reset, each stream drops its words up to and including the
-first ``last`` word, so the first whole event after either is the first one
-used.
+words only in cycles in which ``CONTROL.enable`` is 1. After the engine is
+enabled, and after every core reset, each stream drops its words up to and
+including the first ``last`` word, so the first whole event after either is the
+first one used. When ``enable`` is cleared, stream events that are not yet
+paired are dropped and counted, and paired events run to their candidates.
 
 Candidate streams
 =================
@@ -162,7 +163,10 @@ with ``ahb_hreadyout`` low, then both high. A failed write changes nothing.
 While ``fab_rst_n`` holds the slave in reset, ``ahb_hreadyout`` is 1,
 ``ahb_hresp`` is 0 and no transfer is taken. The first transfer whose address
 phase falls on or after the fourth rising edge of ``fab_clk`` after
-``fab_rst_n`` rises is served.
+``fab_rst_n`` rises is served. The fabric side learns that the core has left
+reset through a synchronizer, so a transfer that needs the core is served when
+its address phase falls on or after the fourth rising edge of ``fab_clk`` after
+the core reset ends. An earlier one may get ERROR.
 
 Memory map
 ==========
@@ -238,8 +242,10 @@ Registers
      - 0
      - [3:0] ``pt``
 
-Unlisted bits read as 0 and are ignored on write. Counters wrap at 65,536 and
-are cleared only by a core reset. ``busy`` is 1 while any stub is queued, any
+Unlisted bits read as 0 and are ignored on write. Addresses in the register
+range that the table does not list are unmapped. Counters wrap at 65,536 and
+are cleared only by a core reset. A read in the cycle of an increment returns
+the value before or after it, and no increment is lost. ``busy`` is 1 while any stub is queued, any
 stream event is open, or any engine event is in flight, up to the cycle of its
 candidate words. ``held`` bit s is 1 while an event in compute uses weight set
 s.
@@ -267,7 +273,10 @@ A transfer gets ERROR, and has no effect, in each of these cases:
    * - a weight or shift write to a set whose ``held`` bit is 1
      - an event in flight reads that set
 
-Every other transfer gets OKAY. Weight reads and writes to a set that is not
+Every other transfer gets OKAY. A transfer refused by one of these rules
+changes nothing. A transfer cut short by a core reset ends with ERROR, but a
+write that the core had already done stays done, because the SRAM contents are
+kept. Weight reads and writes to a set that is not
 held are served while the engine runs. They wait for a cycle in which the lane
 array does not read the weight macro, so the engine is never delayed.
 
@@ -283,6 +292,8 @@ Requests that meet
      - the pass reads first and the AHB access waits; a write to a held set is refused with ERROR
    * - AHB write of ``CONTROL.weight_set`` and an event starting compute in the same core cycle
      - the event takes the value from before the write
+   * - AHB weight or shift write to set s and an event starting compute with set s
+     - whichever is accepted first goes first: a write accepted earlier completes before the event starts, and a write checked in or after the cycle the event starts gets ERROR
    * - AHB write of a set's weights while another set is held
      - allowed; the event keeps its own set to its end
    * - stub write and candidate read-back on one stub buffer
@@ -291,12 +302,18 @@ Requests that meet
      - they pair
    * - two ``last`` words on one stream inside the pairing window, with none on the other
      - the older event is dropped when the newer arrives
+   * - a ``last`` on one stream arriving in the same cycle as a second ``last`` on the other stream, whose first ``last`` is still waiting
+     - the arriving ``last`` pairs with the waiting one, and the second becomes the waiting event
+   * - ``CONTROL.enable`` cleared during a stream event
+     - the event is dropped and counted in ``UNPAIRED_COUNT``
    * - core reset during an AHB transfer
      - the transfer ends with ERROR once the fabric side sees the core in reset; a write that the core had finished stays written
    * - fabric reset during an AHB transfer
      - the transfer is abandoned; a request that had reached the core completes there, so a write is either wholly done or not done
    * - core reset during a stream event
-     - the event is lost, and the stream drops words through its next ``last``; its partner event is dropped at the end of the pairing window
+     - the event is lost, and each stream drops words through its next ``last``, uncounted
+   * - core reset while events are in compute, sorting or read-back
+     - those events are lost and give no candidate words
    * - both resets together
      - each domain follows its own rule; the first transfer served is the first after both resets end
 

@@ -93,7 +93,9 @@ always in the order nodes then adjacency, and never overlapping the next event.
      - 256
      - bit 16 d + s is the edge from source s to destination d
 
-The building copy is free again once both transfers are done.
+The edge finder starts its walk when the building copy holds a complete event,
+whether or not ``event_ready`` has been given, and keeps the adjacency until
+its transfer. The building copy is free again once both transfers are done.
 
 Compute to sorter
 =================
@@ -126,6 +128,21 @@ taken in the cycle it is raised. ``readback_<stream>_data`` (32 bits) is valid
 two cycles later, flagged by ``readback_<stream>_valid``. A stub write that
 meets a read-back waits in its stream queue.
 
+Clock crossing
+==============
+
+``ahb_bridge`` carries one request at a time. The fabric side raises
+``request`` (a level) with address, write flag and write data held stable. The
+core side takes it, serves it, and raises ``acknowledge`` with read data and
+response held stable. The fabric lowers ``request``, then the core lowers
+``acknowledge``. The core also returns ``active``, high from taking a request
+until ``acknowledge`` has fallen, and ``ready``, high while the core is out of
+reset. ``request`` crosses to the core through a ``sync_cell``, and
+``acknowledge``, ``active`` and ``ready`` cross to the fabric through one each.
+The fabric raises a new request only while it sees ``active`` low. After a
+core reset the core side takes no request until it has sampled ``request``
+low.
+
 Configuration
 =============
 
@@ -134,6 +151,14 @@ all four sets (``shift_a`` 128 bits and ``shift_b`` 16 bits, set s at the
 s-th field). The sequencer selects the set's fields by its own set index and
 returns ``held`` (4 bits). ``busy`` is the OR of ``front_busy``,
 ``compute_busy`` and ``sorter_busy``.
+
+``held`` bit s is 1 from the cycle in which an event starts compute with set
+s, that cycle included (the start decision feeds it directly), until the
+event's results are handed to the sorter. ``config_regs`` returns
+``write_pending`` (4 bits), registered, for weight and shift writes to set s
+that it has accepted and not completed, and the sequencer does not start an
+event with set s while that bit is 1. ``config_regs`` checks ``held`` in the
+cycle it accepts a write.
 
 Counter increments come as pulses: ``count_unpaired`` (2 bits, one per
 stream), ``count_stub_drop`` (2 bits, one per stream), ``count_edge_drop`` and

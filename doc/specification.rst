@@ -138,14 +138,22 @@ Pairing is decided on the arrival cycles of the ``last`` words. A barrel event
 and an endcap event pair when their ``last`` words arrive within 64 cycles of
 each other, both cycles included. A stream event whose ``last`` word has found
 no partner 64 cycles after its arrival is dropped and counted in
-``UNPAIRED_COUNT``. When a second ``last`` arrives on a stream whose previous
-event is still unpaired, the previous event is dropped. ``last`` words that
-arrive in the same cycle pair. A paired crossing is an event of the engine and
+``UNPAIRED_COUNT``. ``last`` words that arrive in the same cycle pair. In each
+cycle a newly arrived ``last`` first pairs with the other stream's waiting
+``last``. Only then does a newly arrived ``last`` replace a waiting one on its
+own stream, and the replaced event is dropped and counted. A paired crossing is an event of the engine and
 takes the next engine event number, which counts paired events from 0 after a
 core reset and wraps at 256.
 
 Stream queue overflow
 ---------------------
+
+Words are taken only in cycles in which ``CONTROL.enable`` is 1. When
+``enable`` falls, every stream event that is not yet paired is dropped and
+counted in ``UNPAIRED_COUNT``, the queues are emptied and the pairing state is
+cleared. Paired events already in the engine run to their candidates. After
+``enable`` rises, and after every core reset, each stream drops its words up to
+and including its first ``last``. These words and that event are not counted.
 
 Under the link rules a stream queue holds at most one whole event beyond the
 one being built. If a kept stub arrives while fewer than two queue entries are
@@ -153,8 +161,9 @@ free, the stub is discarded, the stream drops every word up to and including
 its next ``last``, and the partial event in the queue is closed as dropped.
 That ``last`` takes no part in pairing, so the other stream's event of that
 crossing is also dropped at the end of its window. Both drops are counted in
-``UNPAIRED_COUNT``. The reference model covers traffic within the link rules
-only.
+``UNPAIRED_COUNT``, and the discarded stub in ``STUB_DROP_COUNT``. Words
+dropped on the way to the next ``last`` are not counted. The reference model
+covers traffic within the link rules only.
 
 Node records
 ============
@@ -356,8 +365,11 @@ down to 64 o' + 8 k) holds the weight of local output o' (0 to 3, feature
 
 The nine shifts of a set are held in the set's two shift registers. An event
 takes the set index from ``CONTROL.weight_set`` when its compute starts and
-uses that set's weights and shifts to its end. A set is held from that cycle
-until the event's head output pass has read its last weight.
+uses that set's weights and shifts to its end. A set is held from the cycle in
+which the event starts compute, that cycle included, until its head results
+are handed to the sorter. Compute does not start with a set while an AHB write
+to that set's weights or shifts has been accepted and not yet completed, so a
+write is either wholly before an event's use of the set or refused.
 
 Lane array
 ==========
@@ -385,8 +397,13 @@ Schedule
 The sequencer runs the passes of one event in this order. Each step starts as
 soon as its inputs are written.
 
-#. Compute starts when the node records of the event are complete and the
-   working copy is free. The features are copied into the working copy.
+#. The edge finder starts its walk as soon as the building copy holds a
+   complete paired event, whether or not compute has taken the event. The
+   adjacency it builds is the second adjacency buffer.
+#. Compute starts when the building copy holds a complete event and the working
+   copy is free, that is, when the previous event's head output pass has
+   written its results to the sorter. The features are copied into the working
+   copy.
 #. Layer 1 projection, four passes, while the edge finder works.
 #. Once the adjacency matrix is complete and P is written, layer 1 gather. The
    four destination groups are gathered in order of readiness, fewest in-edge
@@ -395,7 +412,8 @@ soon as its inputs are written.
 #. Layer 2 projection, four passes, in the same group order, once every layer 1
    gather is done.
 #. Layer 2 gather and update, as layer 1.
-#. Head hidden, four passes, once every layer 2 gather is done.
+#. Head hidden, four passes, once every layer 2 gather is done, in the order
+   of the layer 2 updates, so that each pass reads features already written.
 #. Head output, one dense pass.
 #. Sorting, read-back of the stub words and output.
 
@@ -403,9 +421,13 @@ The gather of a destination takes one cycle for each two in-edges, and one
 cycle when it has none. Two messages are added in one cycle, one after the
 other, each with its own 12-bit saturation.
 
-The worst event has 16 nodes arriving in the last 8 cycles and 60 edges into
-nodes 0 to 3. Its budget, with cycle 0 at the later ``last`` word, is below.
-These figures are estimates until the testbench measures them.
+The worst event has 16 nodes arriving in the last 8 cycles and 15 in-edges
+into each of nodes 0, 4, 8 and 12, so that every destination group needs 11
+gather cycles and no update can hide a gather. An event with 60 edges into
+nodes 0 to 3 needs 32 gather cycles in one group but hides them under the
+updates of the other three, and ends 7 cycles earlier. The budget of the worst
+event, with cycle 0 at the later ``last`` word, is below. These figures are
+estimates until the testbench measures them.
 
 .. list-table::
    :header-rows: 1
@@ -419,15 +441,22 @@ These figures are estimates until the testbench measures them.
    * - edge finder, 120 pairs
      - 128
    * - layer 1 gather and update
-     - 205
+     - 212
    * - layer 2 projection
-     - 237
+     - 244
    * - layer 2 gather and update
-     - 315
+     - 328
    * - head hidden and output
-     - 360
+     - 373
    * - sort, read-back, output
-     - 372
+     - 388
+
+The working copy is held from compute start to the head output, so it is free
+about 373 cycles after an event's later ``last``. Because the walk runs on its
+own, the next event, whose ``last`` comes at least 286 cycles later, can take
+the working copy up to 87 cycles after its own ``last`` and still finish its
+layer 1 projection before its walk ends. Its latency is then that of a single
+event, and no backlog builds up.
 
 Node records have two copies. The building copy in the front end is filled as
 stubs arrive and is read by the edge finder. The working copy holds h, P (and
@@ -506,10 +535,17 @@ and including the first ``last`` word that it sees, so a partial event is never
 used. While the core is in reset the AHB port answers every transfer with
 ERROR.
 
+The core returns one level to the fabric, ``active``, which is high from the
+cycle the core takes a request until its acknowledge has fallen again. The
+fabric raises a request only while it sees ``active`` low. After a core reset
+the core takes no request until it has sampled the request low, so a request
+left over from before the reset is never carried out. The fabric withdraws a
+request in the first cycle of an ERROR response.
+
 A fabric reset alone returns the AHB port to idle. A request that the core has
 already taken completes in the core. The handshake's address and data
 registers have no reset and hold their value through a fabric reset. After the
-fabric reset the slave waits for the acknowledge to fall before it starts a new
+fabric reset the slave waits for ``active`` to fall before it starts a new
 request, stretching the transfer with wait states.
 
 Every clock gate is an ICGx1 cell behind the ``clock_gate`` wrapper, with its

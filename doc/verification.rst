@@ -34,8 +34,10 @@ stream stimulus, from 0.
      - case
      - ``EVENTS UNPAIRED STUBS EDGES``: the four counters at the end of the case, counted from the last core reset
 
-Writes in ``ahb.hex`` are placed only where the engine is idle and no stream
-event is open, so holding the streams there changes no result. A case that
+Writes in ``ahb.hex`` are placed only where no stream event is open and no
+pairing window is running, so holding the streams there changes no result.
+Compute may run meanwhile, and the latency of an event is counted in real
+cycles. A case that
 changes the weight set while events run gives the result under the old set as
 the main words and under the new set as the alternative. An event may match
 either, but once one event matches the alternative, every later event of the
@@ -44,8 +46,9 @@ case must.
 Every case begins with a null word with ``last`` on each stream after the
 engine is enabled, because the streams drop words through their first ``last``
 after enabling and after each core reset. Core resets in ``stim.hex`` last at
-least the minimum length and are placed at least 450 cycles after the previous
-event's later ``last``, so no earlier event is in flight. After a core reset
+least the minimum length. An event whose later ``last`` comes less than 450
+cycles before a core reset asserts may be lost in the reset, so such an event
+may be missing from the output; if it appears, it must match. After a core reset
 the case rewrites the registers in ``ahb.hex``, since the reset clears them.
 
 Runs
@@ -57,9 +60,9 @@ Runs
    * - Run
      - Cases and checks
    * - ``test=workload``
-     - sustained events every 350 cycles; prints ``FIGURE interval_cycles N``, the longest spacing of consecutive candidate outputs
+     - sustained worst-case events (16 nodes, 15 in-edges into each of nodes 0, 4, 8 and 12) every 350 cycles; prints ``FIGURE interval_cycles N``, the longest spacing of consecutive candidate outputs; its activity gives the power figure
    * - ``test=latency``
-     - the worst-case event, events at the shortest spacing that the link rules allow after a worst-case event, and three back-to-back late events; prints ``FIGURE latency_cycles N``, the longest latency seen
+     - both worst-case events of the specification, events at the shortest spacing that the link rules allow after a worst-case event, jittered worst-case events, and three back-to-back late events; prints ``FIGURE latency_cycles N``, the longest latency seen
    * - ``test=random``
      - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways
    * - ``test=pairing``

@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed three times before design work, each time by reviewers
+who had no part in it and had only the requirements and the plan. They worked
+concrete cases through it and reported faults that they could show. Each fault
+below was checked against the plan, and the plan was changed or the reason for
+no change is given. The last column names the test or run that covers it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. Latency exceeds the interval, so three events are in flight. With the stub buffers split by event parity, event k+2 overwrites event k's stub words before k's read-back, and a single staging copy of the node records is overwritten while the edge finder reads it.
+     - serious
+     - Stub words are written at a per-stream slot that lives 32 stream events. Node records have a building copy and a working copy, and the stream queues hold the next event's stubs while the building copy is in use.
+     - ``test=latency``, three back-to-back late events checked against the model
+   * - R2. The 8-to-2 head output took four passes on 8 lanes, and gathers in destination order left the worst event at 418 to 434 cycles.
+     - serious
+     - Dense head output (lane j takes node 8c + (j mod 16) / 2, output j mod 2). Groups are gathered in order of readiness and each update starts when its sums are complete.
+     - ``test=latency``, ``FIGURE latency_cycles``; the latency goal
+   * - R3. Three different saturation rules between the requirements, the network table and the gather. S = 1,900 with messages +200 and -200 gives 1,847 per message and 1,900 per pair.
+     - serious
+     - Each message saturates on its own, in ascending source order, with two chained 12-bit saturating adds per cycle. The model does the same.
+     - ``test=random``, saturation at +2047 and at -2048
+   * - R4. A core reset alone pairs barrel k+1 with endcap k from then on, and so does a missing ``last``.
+     - serious
+     - After a core reset each stream drops words through its first ``last``. Events pair only when their ``last`` words are within 64 cycles.
+     - ``test=pairing``, missing ``last`` and reset in mid-event
+   * - R5. An AHB transfer just after ``fab_rst_n`` rises completes OKAY while the slave is still held by its synchronizer, and the write is lost.
+     - serious
+     - The end of each reset is defined in clock edges after the pin rises, with a minimum length, and no transfer is taken before the end.
+     - ``test=resets``, an access in the first cycle after each reset ends
+   * - R6. A write to a weight set that the register no longer selects lands while an event still reads that set.
+     - serious
+     - Each event carries its set index from compute start. A write into a held set gets ERROR.
+     - ``test=ahb``, writes around a weight-set switch
+   * - R7. Scan hold is repaired in neither mode: with ``scan_en`` held at 1 the gated registers look unclocked, and in ``func`` the scan-in hold arcs are off.
+     - serious
+     - The flow SDC leaves ``scan_en`` and ``scan_mode`` free. The sign-off modes hold them by case analysis. Chains are stitched by location within clock-gate branches.
+     - sign-off timing in ``shift`` at FF; the scan shift simulation (first full pass)
+   * - R8. Lanes 0 to 15 sat beside the weight macro of outputs 0 to 3 but computed outputs 0 to 7, so one macro's word crossed the array.
+     - minor
+     - Lane j is in cluster j / 16 and computes output 4c + (j mod 4) of slot (j / 4) mod 4.
+     - bit-slice slot table; floorplan check in CI
+   * - R9. A register behind a clock gate whose enable resets to 0 gets no edge during the synchronous reset.
+     - minor
+     - Every gate enable is forced on during reset.
+     - four-state simulation after reset (first full pass)
+   * - R10. 24 lanes need 396 array cycles against the 350-cycle interval, and 40 lanes idle in the fourth pass.
+     - minor
+     - LANES is 32. The planned size is corrected from the first synthesis rather than padded.
+     - first synthesis cell count in the run records
+   * - R11. Hold buffers at the 760 SRAM inputs, scan, repair and the clock tree raise utilization from 56% to about 64 to 70%.
+     - minor
+     - Budgeted in the floorplan and judged at placement.
+     - placement utilization in the run records
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. A 350-cycle pairing window joins neighbouring crossings for good: a reset loses endcap k, barrel k is accepted, and endcap k+1 ends 330 cycles after it.
+     - serious
+     - The pairing window is 64 cycles, below half the 286-cycle minimum spacing of ``last`` words, and a stream drops through its first ``last`` after a reset.
+     - ``test=pairing``, reset that would join neighbouring crossings
+   * - S2. A late-ending event followed by an early-ending one (102 cycles apart) leaves the second event 518 cycles after its ``last``.
+     - serious
+     - The link rules bound the jitter of ``last`` words to 64 cycles in a 350-cycle slot. The walk no longer waits for compute, so the second event's latency is that of a single event.
+     - ``test=latency``, shortest spacing after a worst-case event and jittered sequences
+   * - S3. With skewed streams one building copy receives barrel stubs of event k+1 and endcap stubs of event k.
+     - serious
+     - Each stream has its own queue and its own half of the nodes (barrel 0 to 7, endcap 8 to 15), so the early stream's next event waits in its queue.
+     - ``test=pairing``, skewed streams
+   * - S4. A reset asserting asynchronously within the setup time of the SRAM control registers lets a write land at a mixed address. A fabric reset alone clears the handshake data the core still uses.
+     - serious
+     - Each reset is distributed from a plain flip-flop after its synchronizer, so it also asserts on a clock edge. The handshake's address and data registers have no reset and hold through a fabric reset.
+     - reset structure in the crossings check; ``test=resets``, resets in each cycle of a transfer
+   * - S5. Requantization shifts do not switch with the weight set, so an event can run set 0's weights with set 1's shifts.
+     - serious
+     - Shifts are held per set and follow the event's set index, under the same write rule as the weights.
+     - ``test=ahb``, set switch with different shifts
+   * - S6. An idle cycle inside an event lets a partial event through after a reset.
+     - serious
+     - After a reset a stream drops words through its first ``last``, not through an idle cycle.
+     - ``test=pairing``, idle cycle inside an event after a reset
+
+Review of the changed plan
+==========================
+
+The second review led to changes in the node assignment, the node copies and
+the stub buffer addressing. The changed plan had the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1. Read as written, the edge walk ran inside compute, so the worst event held the working copy 356 cycles and back-to-back worst events fell 6 cycles further behind each time.
+     - serious
+     - The walk starts when the building copy is complete, into the second adjacency buffer, whatever compute is doing. The end of an event's compute is then fixed by its own ``last``.
+     - ``test=workload`` with worst-case events every 350 cycles; ``test=latency`` at 286-cycle spacing
+   * - V2. An event with 15 in-edges into each of nodes 0, 4, 8 and 12 needs 11 gather cycles in every group and ends 13 cycles later than the planned worst event.
+     - minor
+     - This event is the worst case of the budget and of both runs.
+     - ``test=latency`` and ``test=workload``
+   * - V3. The set was released when the head output pass had read its last weight, but the score and pt shifts are used later, so a shift write could change an event in flight.
+     - serious
+     - A set is held until the event's results are handed to the sorter.
+     - ``test=ahb``, shift writes around a switch
+   * - V4. The held check in the register block and an event starting compute in the next cycle could both succeed, and the write landed after the event had read the old word.
+     - serious
+     - ``held`` includes the cycle of the start, and compute does not start with a set that has a write accepted and not completed.
+     - ``test=ahb``, writes to both sets in each cycle around a switch
+   * - V5. Clearing ``enable`` during a stream event left the event open for good, so ``busy`` stayed 1 and templates could not be loaded.
+     - serious
+     - Clearing ``enable`` drops every unpaired stream event, counted, and clears the queues and pairing state.
+     - ``test=ahb``, template load after ``enable`` is cleared in mid-event
+   * - V6. After a minimum-length core reset the core could still see a request that had already ended with ERROR and carry it out.
+     - serious
+     - After a core reset the core takes no request until it has sampled the request low, and the fabric withdraws a request in the first ERROR cycle.
+     - ``test=resets``, core reset in each cycle of a transfer
+   * - V7. After a fabric reset the fabric could start a new transfer while the core was still serving the old one, and take the old acknowledge as the answer.
+     - serious
+     - The core returns an ``active`` level from taking a request until its acknowledge falls, and the fabric waits for it to be low.
+     - ``test=resets``, fabric reset in each cycle of a transfer
+   * - V8. The case files had no place for reads, ERROR responses, fabric resets, or core resets during compute.
+     - serious
+     - AHB reads, ERROR cases and fabric resets are directed tests in the testbench. Core resets may come anywhere in a case, and an event less than 450 cycles before one may be lost.
+     - ``test=ahb`` and ``test=resets``
+   * - V9. Template macros north and south of the edge finder need a 90-degree turn, which puts their M4 pins across their preferred direction.
+     - minor
+     - The template macros are placed without rotation, with their pins facing the edge finder.
+     - floorplan check in CI
