@@ -27,7 +27,7 @@ First review
      - serious
      - Dense head output (lane j takes node 8c + (j mod 16) / 2, output j mod 2). Groups are gathered in order of readiness and each update starts when its sums are complete.
      - ``test=latency``, ``FIGURE latency_cycles``; the latency goal
-   * - R3. Three different saturation rules between the requirements, the network table and the gather. S = 1,900 with messages +200 and -200 gives 1,847 per message and 1,900 per pair.
+   * - R3. Three different saturation rules between the requirements, the network table and the gather. S = 1,900 with messages +227 and -28 gives 2,019 per message and 2,047 per pair.
      - serious
      - Each message saturates on its own, in ascending source order, with two chained 12-bit saturating adds per cycle. The model does the same.
      - ``test=random``, saturation at +2047 and at -2048

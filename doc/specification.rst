@@ -327,7 +327,8 @@ input x has 17 entries: x[n][k] = h[n][k] for k from 0 to 7, x[n][8 + f] =
 q[n][f] = sat8(r(S[n][f], s_sum_l)) for f from 0 to 7, and x[n][16] = 64, which
 multiplies the bias weight. The message P[s][o] - P[d][o] has nine bits. Each
 message is saturated into the sum on its own, so the order of the in-edges
-matters: with S = 1,900 and messages +200 and -200 the sum is 1,847.
+matters: with S = 1,900 and messages +227 and then -28 the sum is 2,019, where
+one saturation of the pair would give 2,047.
 
 The total is 7,680 multiply-accumulates per event. ``pt`` is in steps of
 0.5 GeV. All weights and shifts of an event come from one weight set.
