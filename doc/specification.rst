@@ -553,8 +553,9 @@ Every clock gate is an ICGx1 cell behind the ``clock_gate`` wrapper, with its
 test enable on ``scan_en``. Every gate enable is forced on while its domain is
 in reset, so gated registers see the synchronous reset.
 
-For test, every flip-flop but those of the reset synchronizers is a scan
-flip-flop (SDFHx1). Sixteen chains are stitched by location within clock-gate
+For test, every flip-flop is a scan flip-flop (SDFHx1) but those inside the
+reset synchronizers and the first stage of each clock-crossing synchronizer,
+so that no chain ends on a synchronizer's first stage. Sixteen chains are stitched by location within clock-gate
 branches. Chain 15 holds the ``fab_clk`` flip-flops and chains 0 to 14 the
 ``core_clk`` ones. In ``scan_mode`` the reset synchronizers are bypassed, so
 each domain's reset comes straight from its pin.
