@@ -203,9 +203,11 @@ module weight_fetch (
     assign weight_south = cluster_word[1];
 
     // read data and write-back word
-    always_comb begin
-        merged_word = macro_word[access_macro];
-        merged_word[32 * access_part +: 32] = weight_write_data;
+    // each part has its own mux because Yosys writes an indexed write as a
+    // part-select with a negative base, which Verilator reads wrongly
+    for (genvar n = 0; n < 8; n++) begin : g_part
+        assign merged_word[32 * n +: 32] = (access_part == 3'(n)) ? weight_write_data
+                                         : macro_word[access_macro][32 * n +: 32];
     end
 
     clock_gate u_write_gate (
