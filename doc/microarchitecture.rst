@@ -154,11 +154,13 @@ returns ``held`` (4 bits). ``busy`` is the OR of ``front_busy``,
 
 ``held`` bit s is 1 from the cycle in which an event starts compute with set
 s, that cycle included (the start decision feeds it directly), until the
-event's results are handed to the sorter. ``config_regs`` returns
-``write_pending`` (4 bits), registered, for weight and shift writes to set s
-that it has accepted and not completed, and the sequencer does not start an
-event with set s while that bit is 1. ``config_regs`` checks ``held`` in the
-cycle it accepts a write.
+event's results are handed to the sorter. ``config_regs`` checks ``held`` in
+the cycle it accepts a write. A shift write completes in that cycle. A weight
+write can wait for free macro cycles, so ``weight_fetch`` raises
+``weight_busy`` from the request until the write is done, and the sequencer
+starts no event meanwhile, whatever its set. This delays a start by a few
+cycles at most and keeps every write wholly before or after an event's use of
+the set.
 
 Counter increments come as pulses: ``count_unpaired`` (2 bits, one per
 stream), ``count_stub_drop`` (2 bits, one per stream), ``count_edge_drop`` and

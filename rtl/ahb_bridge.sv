@@ -31,12 +31,13 @@ module ahb_bridge (
     logic [10:0] fabric_address_q;
     logic [31:0] fabric_write_data_q;
     logic        acknowledge_synced;
+    logic        active_synced;
     logic        ready_synced;
 
     logic        request_synced;
     logic        ready_q;
     logic        armed_q;
-    logic        working_q;
+    logic        active_q;
     logic        acknowledge_q;
     logic        start_q;
     logic        take;
@@ -58,8 +59,8 @@ module ahb_bridge (
         end
     end
 
-    // No reset here: a request dropped by a fabric reset can still be captured by the core side
-    // a cycle later, so these must not change under it.
+    // These have no reset, because the core side can still capture a request for a few cycles
+    // after a fabric reset has dropped it.
     always_ff @(posedge fab_clk) begin
         if (address_load) begin
             fabric_write_q <= request_write;
@@ -76,13 +77,21 @@ module ahb_bridge (
         .data_out (acknowledge_synced)
     );
 
+    sync_cell u_active_sync (
+        .clk      (fab_clk),
+        .data_in  (active_q),
+        .data_out (active_synced)
+    );
+
     sync_cell u_ready_sync (
         .clk      (fab_clk),
         .data_in  (ready_q),
         .data_out (ready_synced)
     );
 
-    assign request_idle = ~request_q & ~acknowledge_synced;
+    // A fabric reset drops the request without waiting for the core, so a new request waits
+    // until the core has finished the one it took.
+    assign request_idle = ~request_q & ~acknowledge_synced & ~active_synced;
     assign response_valid = request_q & acknowledge_synced;
     assign response_abandon = request_q & ~acknowledge_synced & ~ready_synced;
     assign response_error = core_error_q;
@@ -96,36 +105,35 @@ module ahb_bridge (
         .data_out (request_synced)
     );
 
-    // A request is taken only once the line has been seen low since the last take or core
-    // reset, so a request left from before a core reset is ignored. A request that falls while
-    // its access runs was dropped by a fabric reset. That access completes unacknowledged, so
-    // no acknowledge can answer a later request.
-    assign take = armed_q & request_synced & ~working_q & ~acknowledge_q;
+    // After a core reset nothing is taken until the request has been seen low, so a request
+    // left from before the reset never runs. An access whose request was withdrawn by a fabric
+    // reset ends without an acknowledge.
+    assign take = armed_q & request_synced & ~active_q;
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             ready_q <= 1'b0;
             armed_q <= 1'b0;
-            working_q <= 1'b0;
+            active_q <= 1'b0;
             acknowledge_q <= 1'b0;
             start_q <= 1'b0;
         end else begin
             ready_q <= 1'b1;
             start_q <= take;
 
-            if (take) begin
-                armed_q <= 1'b0;
-            end else if (!request_synced) begin
+            if (!request_synced) begin
                 armed_q <= 1'b1;
             end
 
             if (take) begin
-                working_q <= 1'b1;
-            end else if (access_done) begin
-                working_q <= 1'b0;
+                active_q <= 1'b1;
+            end else if (acknowledge_q && !request_synced) begin
+                active_q <= 1'b0;
+            end else if (access_done && !request_synced) begin
+                active_q <= 1'b0;
             end
 
-            if (access_done && request_synced && !armed_q) begin
+            if (access_done && request_synced) begin
                 acknowledge_q <= 1'b1;
             end else if (!request_synced) begin
                 acknowledge_q <= 1'b0;
@@ -152,7 +160,7 @@ module ahb_bridge (
     assign access_address = core_address_q;
     assign access_write_data = core_write_data_q;
 
-    // The response registers load without a clock gate, so that a core reset cannot change
+    // Load these without a clock gate, because a gate forced on by a core reset would change
     // them under an acknowledge that the fabric side is still sampling.
     always_ff @(posedge core_clk) begin
         if (access_done) begin

@@ -55,8 +55,8 @@ output_ns = [0.0, 1.8]
 # the AHB bridge handshake, the only crossing between the clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.request_q", "u_ahb_bridge.acknowledge_q", "u_ahb_bridge.ready_q"]
-reason = "request, acknowledge and the core's ready flag each pass a two-stage sync_cell"
+from = ["u_ahb_bridge.request_q", "u_ahb_bridge.acknowledge_q", "u_ahb_bridge.active_q", "u_ahb_bridge.ready_q"]
+reason = "request, acknowledge, the core's active level and its ready flag each pass a two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"
