@@ -1,0 +1,102 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
+THREADS := 8
+
+BUILD_DIR ?= build/flow
+SDC_FILE ?= constraints/gnf_engine.sdc
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_HOME
+export FLOW_BUILD_DIR := $(abspath $(BUILD_DIR))
+export SDC_FILE := $(abspath $(SDC_FILE))
+
+STAGE = $(PYTHON) scripts/stage.py --build $(BUILD_DIR)
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+COMMON = flow/common.tcl
+
+# ORFS runs synthesis only. DFFHQx4 goes on its command line, because the
+# platform overwrites DONT_USE_CELLS.
+ORFS_WORK = $(abspath $(BUILD_DIR))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/gnf_engine/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(THREADS) SDC_FILE=$(SDC_FILE) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+.PHONY: all synth floorplan scan slices pdn gpl place report image clean ci
+
+all: report image
+
+synth:
+	$(STAGE) synth \
+		--inputs flow/config.mk flow/synth_keep.tcl $(RTL_FILES) \
+		--outputs $(BUILD_DIR)/1_synth.odb $(BUILD_DIR)/1_synth.v \
+		-- sh -c '$(ORFS) clean_synth && $(ORFS) synth && \
+		cp $(ORFS_RESULTS)/1_synth.odb $(BUILD_DIR)/1_synth.odb && \
+		cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v'
+	$(STAGE) cells \
+		--inputs scripts/cell_count.py $(BUILD_DIR)/1_synth.v \
+		--outputs $(BUILD_DIR)/reports/synth_cells.txt \
+		-- sh -c 'mkdir -p $(BUILD_DIR)/reports && \
+		$(PYTHON) scripts/cell_count.py $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/reports/synth_cells.txt'
+
+floorplan: synth
+	$(STAGE) floorplan \
+		--inputs $(COMMON) flow/floorplan.tcl $(BUILD_DIR)/1_synth.odb $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/2_floorplan.odb flow/pin_order_west.txt flow/pin_order_east.txt \
+		-- $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	$(STAGE) scan \
+		--inputs $(COMMON) flow/scan.tcl $(BUILD_DIR)/2_floorplan.odb \
+		--outputs $(BUILD_DIR)/3_scan.odb \
+		-- $(OPENROAD) flow/scan.tcl
+
+slices: scan
+	$(STAGE) slices \
+		--inputs $(COMMON) flow/slices.tcl $(BUILD_DIR)/3_scan.odb \
+		--outputs $(BUILD_DIR)/4_slices.odb $(BUILD_DIR)/slots.tsv \
+		-- $(OPENROAD) flow/slices.tcl
+
+pdn: slices
+	$(STAGE) pdn \
+		--inputs $(COMMON) flow/pdn.tcl $(BUILD_DIR)/4_slices.odb \
+		--outputs $(BUILD_DIR)/5_pdn.odb \
+		-- $(OPENROAD) flow/pdn.tcl
+
+gpl: pdn
+	$(STAGE) gpl \
+		--inputs $(COMMON) flow/global_place.tcl $(BUILD_DIR)/5_pdn.odb $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/6_gpl.odb \
+		-- $(OPENROAD) flow/global_place.tcl
+
+place: gpl
+	$(STAGE) place \
+		--inputs $(COMMON) flow/place.tcl $(BUILD_DIR)/6_gpl.odb $(BUILD_DIR)/slots.tsv $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/7_place.odb \
+		-- $(OPENROAD) flow/place.tcl
+
+report: place
+	$(STAGE) report \
+		--inputs $(COMMON) flow/report.tcl $(BUILD_DIR)/7_place.odb $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/reports/placed_timing.txt \
+		-- $(OPENROAD) flow/report.tcl
+
+image: place
+	$(STAGE) image \
+		--inputs $(COMMON) flow/image.tcl scripts/layout_image.py $(BUILD_DIR)/7_place.odb $(BUILD_DIR)/slots.tsv \
+		--outputs $(BUILD_DIR)/reports/placed.png \
+		-- sh -c '$(OPENROAD) flow/image.tcl && \
+		$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/placed_boxes.tsv $(BUILD_DIR)/reports/placed.png'
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# the landing check: function and lock, then the flow through global placement
+ci:
+	signoff run signoff/gnf_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+	$(MAKE) gpl
+	signoff run signoff/gnf_engine.toml --early $(BUILD_DIR)/6_gpl.odb -j $(THREADS) --out $(BUILD_DIR)/signoff/early
+	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/6_gpl.odb
