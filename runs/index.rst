@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Timing is
+at SS 0.63 V 100 C with 5% OCV, 10% on the fakeram7 views and the SDC's
+uncertainty. Figures that rest on the typical-only SRAM views are estimates.
+Before the clock tree, clocks are ideal and wires are estimated from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - cb96114
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,513
+   * - :doc:`r02_placement_routability`
+     - work tree of 00:44, RTL between 2ce7f73 and c9badd6
+     - detailed placement
+     - -36.3
+     - -387.9
+     - 16.2
+     - none in a trial global route
+     -
+     - 10,459
+   * - :doc:`r03_placement_timing_driven`
+     - cb96114
+     - detailed placement
+     - +21.2
+     - 0
+     - 17.5
+     - none in a trial global route
+     -
+     - 10,475
+
+Run r03 is the reference for the README's figures. The WNS of r02 and r03
+counts paths from the ``scan_en`` port, which the flow SDC leaves free.
