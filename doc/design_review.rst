@@ -148,5 +148,5 @@ the stub buffer addressing. The changed plan had the same review.
      - ``test=ahb`` and ``test=resets``
    * - V9. Template macros north and south of the edge finder need a 90-degree turn, which puts their M4 pins across their preferred direction.
      - minor
-     - The template macros are placed without rotation, with their pins facing the edge finder.
+     - The template macros are placed without rotation at the north and south edges beside the edge finder, with their pins facing west toward the node builder and the edge finder's pair walk.
      - floorplan check in CI

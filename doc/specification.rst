@@ -583,7 +583,9 @@ north edge.
 * The stub buffers sit in the west corners with their pins facing east toward
   the node builder. The stub input registers sit between them, next to the stub
   pins.
-* The template macros sit north and south of the edge finder, pins facing it.
+* The template macros sit at the north and south edges beside the edge finder,
+  unrotated, so that their M4 pins keep their preferred direction. Their pins
+  face west toward the node builder, whose coordinates drive the pair walk.
 * The node file is in the middle as bit slices: for each feature bit, a column
   of the 16 node registers of h, P and S, so that each bit's crossbar and
   operand multiplexers stay inside the column.
