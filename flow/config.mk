@@ -22,3 +22,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 998
 SRAM_MACROS = fakeram7_256x32 fakeram7_128x64 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# signals on M2 to M7; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
