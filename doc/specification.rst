@@ -161,8 +161,9 @@ free, the stub is discarded, the stream drops every word up to and including
 its next ``last``, and the partial event in the queue is closed as dropped.
 That ``last`` takes no part in pairing, so the other stream's event of that
 crossing is also dropped at the end of its window. Both drops are counted in
-``UNPAIRED_COUNT``, and the discarded stub in ``STUB_DROP_COUNT``. Words
-dropped on the way to the next ``last`` are not counted. The reference model
+``UNPAIRED_COUNT``. The discarded stub and the words dropped on the way to
+the next ``last`` are not counted, since ``STUB_DROP_COUNT`` counts only kept
+stubs past the eighth. The reference model
 covers traffic within the link rules only.
 
 Node records

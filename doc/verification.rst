@@ -64,10 +64,24 @@ Runs
    * - ``test=latency``
      - both worst-case events of the specification, events at the shortest spacing that the link rules allow after a worst-case event, jittered worst-case events, and three back-to-back late events; prints ``FIGURE latency_cycles N``, the longest latency seen
    * - ``test=random``
-     - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways
+     - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways; directed gather events checked against the bench's own model of the specification, with sums held at -2048
    * - ``test=pairing``
-     - a missing ``last``, skewed streams, a reset that would join neighbouring crossings, an idle cycle inside an event after a reset
+     - a missing ``last``, skewed streams, a reset that would join neighbouring crossings, an idle cycle inside an event after a reset; random crossings inside the link rules, queue overflow beyond them, and an open event ended by clearing ``enable``
    * - ``test=ahb``
      - weight and template load and read-back, every ERROR case, writes around a weight-set switch, shifts per set
    * - ``test=resets``
      - each reset alone in mid-traffic and in mid-transfer, both together, at minimum length, in each cycle of a transfer between the clocks, and an access in the first cycle after each reset ends
+
+Known limits
+============
+
+Three mutants survive the bench. An inverted clock-gate enable of queue entry
+0 in the endcap stub input changes no port behaviour that a test reached, even
+with the queue full at every starting position. An inverted bit of one
+destination's in-edge count in the gather changes only the order of the
+destination groups, which the specification states only as an estimate of the
+schedule. A stuck load enable of the weight read-data register adds loads that
+no output uses. Queue overflow lies outside the link rules, so the reference
+model does not cover it and the bench checks it against its own model without
+the latency bound.
+

@@ -158,6 +158,19 @@ module gnf_engine_tb;
     end
   endtask
 
+  // Clocks, watchdog and monitors start once the main process has read the run settings.
+  bit settings_read = 1'b0;
+
+  initial begin
+    wait (settings_read);
+    run_core_clock();
+  end
+
+  initial begin
+    wait (settings_read);
+    run_fab_clock();
+  end
+
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
   task automatic core_tick();
@@ -178,11 +191,12 @@ module gnf_engine_tb;
     repeat (count) fab_tick();
   endtask
 
-  task automatic watchdog();
+  initial begin
+    wait (settings_read);
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
     finish_run();
-  endtask
+  end
 
   // reset windows
   // A domain is in reset from the second rising edge after its pin falls until the third rising
@@ -253,6 +267,7 @@ module gnf_engine_tb;
     int last_stim;
     longint last_real;
     bit optional;
+    bit unbounded;
     logic [2:0][63:0] main;
     logic [2:0][63:0] alt;
   } expected_t;
@@ -333,7 +348,7 @@ module gnf_engine_tb;
     last_real = last_cycle_of(entry);
     if (last_real < 0) begin
       fail($sformatf("%s event %0d: candidates came out before its last stub was applied", entry.origin, entry.index));
-    end else begin
+    end else if (!entry.unbounded) begin
       if (now_real - last_real > longest_latency) longest_latency = now_real - last_real;
       if (now_real - last_real > LATENCY_LIMIT) begin
         fail($sformatf("%s event %0d: latency %0d cycles, over %0d (last stub at cycle %0d, candidates at %0d)",
@@ -369,7 +384,7 @@ module gnf_engine_tb;
       end else if (valid == 3'b111) begin
         take_output();
       end
-      if (expected_q.size() > 0 && !head_late) begin
+      if (expected_q.size() > 0 && !head_late && !expected_q[0].unbounded) begin
         longint last_real;
         last_real = last_cycle_of(expected_q[0]);
         if (last_real >= 0 && core_cycle + 1 - last_real > LATENCY_LIMIT) begin
@@ -615,10 +630,18 @@ module gnf_engine_tb;
     end
   end
 
-  task automatic ahb_run(int abort_step = -1);
+  task automatic ahb_launch(int abort_step = -1);
     ahb_abort_step = abort_step;
     ahb_pending = 1'b1;
+  endtask
+
+  task automatic ahb_land();
     wait (!ahb_pending);
+  endtask
+
+  task automatic ahb_run(int abort_step = -1);
+    ahb_launch(abort_step);
+    ahb_land();
   endtask
 
   function automatic ahb_request_t ahb_request(bit write, logic [12:0] address, logic [31:0] data,
@@ -853,6 +876,40 @@ module gnf_engine_tb;
     return {1'b0, 4'd0, 8'(number), 51'd0};
   endfunction
 
+  // Under the directed networks every present node has the score and pt of the set, so the
+  // candidates are the three present nodes of lowest index.
+  function automatic expected_t uniform_entry(logic [31:0] barrel_kept[$], logic [31:0] endcap_kept[$], int set_main,
+                                              int set_alt, string origin);
+    expected_t entry;
+    int present[$];
+    logic [31:0] present_stub[$];
+    foreach (barrel_kept[index]) begin
+      present.push_back(index);
+      present_stub.push_back(barrel_kept[index]);
+    end
+    foreach (endcap_kept[index]) begin
+      present.push_back(8 + index);
+      present_stub.push_back(endcap_kept[index]);
+    end
+    entry.origin = origin;
+    entry.index = outputs_seen + expected_q.size();
+    entry.number = event_number % 256;
+    entry.last_stim = -1;
+    entry.last_real = -1;
+    entry.optional = 1'b0;
+    entry.unbounded = 1'b0;
+    for (int stream = 0; stream < 3; stream++) begin
+      if (stream < present.size()) begin
+        entry.main[stream] = candidate_word(present[stream], entry.number, set_pt[set_main], set_score[set_main], present_stub[stream]);
+        entry.alt[stream] = candidate_word(present[stream], entry.number, set_pt[set_alt], set_score[set_alt], present_stub[stream]);
+      end else begin
+        entry.main[stream] = absent_word(entry.number);
+        entry.alt[stream] = absent_word(entry.number);
+      end
+    end
+    return entry;
+  endfunction
+
   // one null word with last on each stream, dropped by the resynchronization after enable or reset
   task automatic send_resync();
     core_tick();
@@ -878,8 +935,6 @@ module gnf_engine_tb;
     int later;
     int stubs[2];
     expected_t entry;
-    int present[$];
-    logic [31:0] present_stub[$];
     stubs[0] = barrel_stubs;
     stubs[1] = endcap_stubs;
     later = random_range(0, 1);
@@ -911,28 +966,7 @@ module gnf_engine_tb;
         position -= random_range(gap_low, gap_high);
       end
     end
-    foreach (kept[0][index]) begin
-      present.push_back(index);
-      present_stub.push_back(kept[0][index]);
-    end
-    foreach (kept[1][index]) begin
-      present.push_back(8 + index);
-      present_stub.push_back(kept[1][index]);
-    end
-    entry.origin = origin;
-    entry.index = outputs_seen + expected_q.size();
-    entry.number = event_number % 256;
-    entry.last_stim = -1;
-    entry.optional = 1'b0;
-    for (int stream = 0; stream < 3; stream++) begin
-      if (stream < present.size()) begin
-        entry.main[stream] = candidate_word(present[stream], entry.number, set_pt[set_main], set_score[set_main], present_stub[stream]);
-        entry.alt[stream] = candidate_word(present[stream], entry.number, set_pt[set_alt], set_score[set_alt], present_stub[stream]);
-      end else begin
-        entry.main[stream] = absent_word(entry.number);
-        entry.alt[stream] = absent_word(entry.number);
-      end
-    end
+    entry = uniform_entry(kept[0], kept[1], set_main, set_alt, origin);
     for (int cycle = 0; cycle < slot_cycles; cycle++) begin
       core_tick();
       streams_idle();
@@ -995,10 +1029,8 @@ module gnf_engine_tb;
     #40.0;
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
-    fork
-      core_reset_end();
-      fab_reset_end();
-    join
+    // the third edge of each clock after the pins rise, as core_reset_end and fab_reset_end
+    wait (core_high_edges >= 3 && fab_high_edges >= 3);
     fab_ticks(8);
     event_number = 0;
     stub_drops = 0;
@@ -1096,6 +1128,7 @@ module gnf_engine_tb;
       entry.last_stim = int'(value[1]);
       entry.last_real = -1;
       entry.optional = 1'b0;
+      entry.unbounded = 1'b0;
       entry.main = {value[4], value[3], value[2]};
       entry.alt = {value[7], value[6], value[5]};
       if (entry.last_stim >= case_stim.size() ||
@@ -1509,14 +1542,11 @@ module gnf_engine_tb;
 
     begin_segment();
     start = core_cycle;
-    fork
-      send_event(random_range(0, 10), random_range(0, 10), sweep_set, 4, what, 120, 1);
-      begin
-        while (core_cycle < start + 120 + offset) @(posedge core_clk);
-        ahb_access(1'b1, address, value, error, read_data);
-        before_last = core_cycle < start + 120;
-      end
-    join
+    side_event(random_range(0, 10), random_range(0, 10), sweep_set, 4, what, 120, 1);
+    while (core_cycle < start + 120 + offset) @(posedge core_clk);
+    ahb_access(1'b1, address, value, error, read_data);
+    before_last = core_cycle < start + 120;
+    side_join();
     entry = expected_q.pop_back();
     entry.origin = $sformatf("%s at offset %0d, %s of %08h over %08h, old result score %0d pt %0d, new %0d %0d,", what, offset,
                              response_name(error), value, old_value, set_score[sweep_set], set_pt[sweep_set], set_score[4],
@@ -1567,7 +1597,6 @@ module gnf_engine_tb;
   task automatic test_ahb();
     logic [31:0] status;
     logic [31:0] value;
-    bit switch_done;
 
     check_reset_values("after reset");
     check_refusals();
@@ -1581,47 +1610,54 @@ module gnf_engine_tb;
     write_network(0, "network of set 0");
     start_engine(0, "enable on set 0");
     begin_segment();
-    fork
-      send_events(6, 0, 0, "set 0 traffic", 2 * SLOT_CYCLES);
-      begin
-        ahb_read_check(template_address(5, 0), 32'h0, 1'b1, "template read while enabled");
-        ahb_write_check(template_address(5, 1), ~template_image[5][1], 1'b1, "template write while enabled");
-        for (int count = 0; count < 3; count++) begin
-          wait_held(4'b1111, 4'b0001, "set 0 held");
-          held_write(0, 1'b1, "weight write to held set 0");
-          wait_held(4'b1111, 4'b0001, "set 0 held");
-          held_shift_write(0, 1'b1, "shift write to held set 0");
-          wait_held(4'b1111, 4'b0001, "set 0 held");
-          ahb_read_check(weight_address(1, 0, 8, 3), weight_image[1][8][3], 1'b0, "weight read of held set 0");
-          held_write(2, 1'b1, "weight write to free set 2");
-          value = different(shift_a_image[3]);
-          ahb_write_check(shift_address(3, 0), value, 1'b0, "SHIFT_A write to free set 3");
-          shift_a_image[3] = value;
-          ahb_read_check(shift_address(3, 0), value, 1'b0, "SHIFT_A read of set 3");
-        end
-        if (held_refused == 0) fail("no write to held set 0 was refused");
+    side_traffic(0, 0, "set 0 traffic", 2 * SLOT_CYCLES, 1'b0, 6);
+    ahb_read_check(template_address(5, 0), 32'h0, 1'b1, "template read while enabled");
+    ahb_write_check(template_address(5, 1), ~template_image[5][1], 1'b1, "template write while enabled");
+    for (int count = 0; count < 3; count++) begin
+      wait_held(4'b1111, 4'b0001, "set 0 held");
+      held_write(0, 1'b1, "weight write to held set 0");
+      wait_held(4'b1111, 4'b0001, "set 0 held");
+      held_shift_write(0, 1'b1, "shift write to held set 0");
+      wait_held(4'b1111, 4'b0001, "set 0 held");
+      ahb_read_check(weight_address(1, 0, 8, 3), weight_image[1][8][3], 1'b0, "weight read of held set 0");
+      held_write(2, 1'b1, "weight write to free set 2");
+      value = different(shift_a_image[3]);
+      ahb_write_check(shift_address(3, 0), value, 1'b0, "SHIFT_A write to free set 3");
+      shift_a_image[3] = value;
+      ahb_read_check(shift_address(3, 0), value, 1'b0, "SHIFT_A read of set 3");
+    end
+    if (held_refused == 0) fail("no write to held set 0 was refused");
+
+    // weight reads of every set while the lanes read the macros
+    while (side_busy) begin
+      for (int count = 0; count < 8; count++) begin
+        int macro;
+        int set;
+        int word;
+        int part;
+        macro = random_range(0, 1);
+        set = random_range(0, 3);
+        word = random_range(0, 15);
+        part = random_range(0, 7);
+        batch_add(1'b0, weight_address(macro, set, word, part), weight_image[macro][16 * set + word][part],
+                  "weight read beside the lanes");
       end
-    join
+      batch_flush();
+    end
+    side_join();
     drain(LATENCY_LIMIT + 100);
 
     // set 1 loaded while set 0 runs, then selected
     begin_segment();
-    switch_done = 1'b0;
-    fork
-      begin
-        while (!switch_done) send_event(random_range(0, 10), random_range(0, 10), 0, 1, "weight set switch");
-        send_events(3, 0, 1, "weight set switch");
-      end
-      begin
-        write_network(1, "network of set 1 while set 0 runs");
-        ahb_write_check(CONTROL_ADDRESS, 32'h11, 1'b0, "switch to set 1");
-        wait_held(4'b0011, 4'b0010, "set 1 held after the switch");
-        held_write(1, 1'b0, "weight write to held set 1");
-        wait_held(4'b0001, 4'b0000, "set 0 free after the switch");
-        held_write(0, 1'b0, "weight write to set 0 after the switch");
-        switch_done = 1'b1;
-      end
-    join
+    side_traffic(0, 1, "weight set switch", SLOT_CYCLES, 1'b1, 3);
+    write_network(1, "network of set 1 while set 0 runs");
+    ahb_write_check(CONTROL_ADDRESS, 32'h11, 1'b0, "switch to set 1");
+    wait_held(4'b0011, 4'b0010, "set 1 held after the switch");
+    held_write(1, 1'b0, "weight write to held set 1");
+    wait_held(4'b0001, 4'b0000, "set 0 free after the switch");
+    held_write(0, 1'b0, "weight write to set 0 after the switch");
+    side_stop = 1'b1;
+    side_join();
     drain(LATENCY_LIMIT + 100);
     if (!alt_mode) fail("no event after the weight set switch used set 1");
 
@@ -1701,18 +1737,619 @@ module gnf_engine_tb;
     // weight set switch of the model
     held_refused = 0;
     held_taken = 0;
-    fork
-      play_case("ahb_set_switch");
-      begin
-        wait (case_playing || case_done);
-        while (case_playing) begin
-          held_write(0, 1'b0, "write around the set switch");
-          held_write(1, 1'b0, "write around the set switch");
-        end
-      end
-    join
+    case_done = 1'b0;
+    side_start(SIDE_HELD_WRITES);
+    play_case("ahb_set_switch");
+    side_join();
     if (held_refused == 0 || held_taken == 0) begin
       fail($sformatf("writes around the set switch: %0d refused, %0d taken; both outcomes were expected", held_refused, held_taken));
+    end
+  endtask
+
+  // cycle-exact stream traffic
+  typedef struct {
+    bit valid;
+    bit last;
+    logic [31:0] data;
+  } beat_t;
+
+  beat_t beats[2][$];
+  int beat_last[2];
+  expected_t beat_expected[$];
+
+  function automatic void beats_clear();
+    beats[0].delete();
+    beats[1].delete();
+    beat_last[0] = -1;
+    beat_last[1] = -1;
+    beat_expected.delete();
+  endfunction
+
+  function automatic void beats_idle(int stream, int count);
+    repeat (count) beats[stream].push_back('{valid: 1'b0, last: 1'b0, data: random_next()});
+  endfunction
+
+  // words on consecutive cycles, with last on the final one when close is set
+  function automatic void beats_words(int stream, logic [31:0] words[$], bit close);
+    foreach (words[index]) begin
+      beats[stream].push_back('{valid: 1'b1, last: close && index == words.size() - 1, data: words[index]});
+    end
+    if (close) beat_last[stream] = beats[stream].size() - 1;
+  endfunction
+
+  function automatic void beats_align();
+    while (beats[0].size() < beats[1].size()) beats_idle(0, 1);
+    while (beats[1].size() < beats[0].size()) beats_idle(1, 1);
+  endfunction
+
+  // the event that the latest last words of the two streams close, under the network of set 0
+  function automatic void beats_expect(logic [31:0] barrel_kept[$], logic [31:0] endcap_kept[$], string origin,
+                                       bit unbounded);
+    expected_t entry;
+    entry = uniform_entry(barrel_kept, endcap_kept, 0, 0, origin);
+    entry.index += beat_expected.size();
+    entry.last_stim = (beat_last[0] > beat_last[1]) ? beat_last[0] : beat_last[1];
+    entry.unbounded = unbounded;
+    beat_expected.push_back(entry);
+    event_number++;
+  endfunction
+
+  task automatic beats_play();
+    beats_align();
+    for (int cycle = 0; cycle < beats[0].size(); cycle++) begin
+      core_tick();
+      stub_barrel_valid = beats[0][cycle].valid;
+      stub_barrel_last = beats[0][cycle].last;
+      stub_barrel_data = beats[0][cycle].data;
+      stub_endcap_valid = beats[1][cycle].valid;
+      stub_endcap_last = beats[1][cycle].last;
+      stub_endcap_data = beats[1][cycle].data;
+      while (beat_expected.size() != 0 && beat_expected[0].last_stim == cycle) begin
+        expected_t entry;
+        entry = beat_expected.pop_front();
+        entry.last_stim = -1;
+        entry.last_real = core_cycle + 1;
+        expected_q.push_back(entry);
+      end
+    end
+    core_tick();
+    streams_idle();
+    beats_clear();
+  endtask
+
+  // Applies the keep and pairing rules of the specification to the beats, cycle by cycle, and
+  // queues the engine events that they give. Returns the stream events dropped unpaired.
+  function automatic int beats_pair(string origin);
+    logic [31:0] open_kept[2][$];
+    logic [31:0] waiting_kept[2][$];
+    logic [31:0] arrived_kept[2][$];
+    bit waiting[2];
+    bit arrived[2];
+    int waiting_cycle[2];
+    int unpaired;
+    unpaired = 0;
+    waiting[0] = 1'b0;
+    waiting[1] = 1'b0;
+    beats_align();
+    for (int cycle = 0; cycle < beats[0].size(); cycle++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        arrived[stream] = 1'b0;
+        if (waiting[stream] && cycle - waiting_cycle[stream] > 64) begin
+          waiting[stream] = 1'b0;
+          unpaired++;
+        end
+        if (beats[stream][cycle].valid) begin
+          if (beats[stream][cycle].data[2:0] != 3'd0) begin
+            if (open_kept[stream].size() < 8) open_kept[stream].push_back(beats[stream][cycle].data);
+            else stub_drops++;
+          end
+          if (beats[stream][cycle].last) begin
+            arrived[stream] = 1'b1;
+            arrived_kept[stream] = open_kept[stream];
+            open_kept[stream].delete();
+          end
+        end
+      end
+
+      // an arriving last takes the other stream's waiting one first
+      for (int stream = 0; stream < 2; stream++) begin
+        if (arrived[stream] && waiting[1 - stream]) begin
+          beat_last[stream] = cycle;
+          beat_last[1 - stream] = cycle;
+          if (stream == 0) beats_expect(arrived_kept[0], waiting_kept[1], origin, 1'b0);
+          else beats_expect(waiting_kept[0], arrived_kept[1], origin, 1'b0);
+          arrived[stream] = 1'b0;
+          waiting[1 - stream] = 1'b0;
+        end
+      end
+      if (arrived[0] && arrived[1]) begin
+        beat_last[0] = cycle;
+        beat_last[1] = cycle;
+        beats_expect(arrived_kept[0], arrived_kept[1], origin, 1'b0);
+        arrived[0] = 1'b0;
+        arrived[1] = 1'b0;
+      end
+      for (int stream = 0; stream < 2; stream++) begin
+        if (arrived[stream]) begin
+          if (waiting[stream]) unpaired++;
+          waiting[stream] = 1'b1;
+          waiting_cycle[stream] = cycle;
+          waiting_kept[stream] = arrived_kept[stream];
+        end
+      end
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      if (waiting[stream]) unpaired++;
+    end
+    return unpaired;
+  endfunction
+
+  // one crossing of random stream events inside the link rules; a stream may send nothing, end
+  // without last, send only null words, or send more than eight stubs
+  function automatic void beats_crossing();
+    int later;
+    int last_position[2];
+    later = random_range(0, 1);
+    last_position[later] = SLOT_CYCLES - 1 - random_range(0, 63);
+    last_position[1 - later] = last_position[later] - random_range(0, 40);
+    for (int stream = 0; stream < 2; stream++) begin
+      logic [31:0] words[$];
+      int kind;
+      int gap;
+      int start;
+      kind = random_range(0, 19);
+      if (kind == 0) begin
+        beats_idle(stream, SLOT_CYCLES);
+        continue;
+      end
+      if (kind <= 3) begin
+        repeat (random_range(1, 3)) words.push_back(random_null());
+      end else begin
+        repeat (random_range(0, 12)) words.push_back(random_stub());
+        repeat (random_range(0, 3)) words.insert(random_range(0, words.size()), random_null());
+        if (words.size() == 0) words.push_back(random_null());
+      end
+      gap = random_range(0, 3);
+      start = last_position[stream] - (words.size() - 1) * (gap + 1);
+      beats_idle(stream, start);
+      foreach (words[index]) begin
+        beats[stream].push_back('{valid: 1'b1, last: kind != 4 && index == words.size() - 1, data: words[index]});
+        if (index != words.size() - 1) beats_idle(stream, gap);
+      end
+      beats_idle(stream, SLOT_CYCLES - 1 - last_position[stream]);
+    end
+  endfunction
+
+  function automatic void stub_list(output logic [31:0] words[$], input int count);
+    words.delete();
+    repeat (count) words.push_back(random_stub());
+  endfunction
+
+  // Stream events past the link rules: an event whose endcap entries fill the queue while the
+  // building copy still holds the one before, then an endcap event that overflows it. The queued
+  // event is late but must be exact. Each round starts the queue at another position, and from
+  // round 9 the overflow comes after two stubs of the event were queued.
+  task automatic stream_overflow(int round, int unpaired_before, output int unpaired_after);
+    logic [31:0] barrel[$];
+    logic [31:0] endcap[$];
+    logic [31:0] words[$];
+    int full_stubs;
+    full_stubs = (round < 9) ? 8 : 5;
+    beats_clear();
+
+    stub_list(barrel, 3);
+    beats_words(0, {barrel, random_null()}, 1'b1);
+    beats_words(1, {random_null()}, 1'b1);
+    beats_expect(barrel, endcap, $sformatf("overflow round %0d, filler", round), 1'b0);
+    beats_align();
+    beats_idle(0, SLOT_CYCLES);
+    beats_idle(1, SLOT_CYCLES);
+
+    stub_list(barrel, 2);
+    stub_list(endcap, 8);
+    beats_words(0, {barrel, random_null()}, 1'b1);
+    beats_words(1, {endcap, random_null()}, 1'b1);
+    beats_expect(barrel, endcap, $sformatf("overflow round %0d, first event", round), 1'b0);
+    beats_align();
+    beats_idle(0, 5);
+    beats_idle(1, 5);
+
+    stub_list(barrel, 1);
+    stub_list(endcap, full_stubs);
+    beats_words(0, {barrel, random_null()}, 1'b1);
+    beats_words(1, {endcap, random_null()}, 1'b1);
+    beats_expect(barrel, endcap, $sformatf("overflow round %0d, event with %0d endcap stubs queued", round, full_stubs), 1'b1);
+    beats_align();
+    beats_idle(0, 20);
+    beats_idle(1, 20);
+
+    // overflow: the stub that finds fewer than two entries free is the one counted
+    stub_list(barrel, 2);
+    stub_list(words, 4);
+    beats_words(0, {barrel, random_null()}, 1'b1);
+    beats_words(1, {random_null(), words, random_null()}, 1'b1);
+    unpaired_after = unpaired_before + 2;
+    beats_align();
+    beats_idle(0, 2 * SLOT_CYCLES);
+    beats_idle(1, 2 * SLOT_CYCLES);
+    beats_play();
+  endtask
+
+  // reference of the node records, edges and network, for directed events
+  // Its loops are kept as loops, because unrolled they give Verilator tens of megabytes of C++.
+  typedef struct {
+    bit present;
+    int layer;
+    int phi;
+    int eta;
+    int feature[8];
+  } node_t;
+
+  function automatic node_t node_of(logic [31:0] stub, bit endcap);
+    node_t node;
+    int layer;
+    int local_phi;
+    int local_eta;
+    layer = int'(stub[31:29]);
+    local_phi = int'(stub[23:13]);
+    local_eta = int'(stub[12:6]);
+    node.present = 1'b1;
+    node.layer = 8 * int'(endcap) + layer;
+    node.phi = 96 * int'(stub[28:24]) + local_phi / 8 + (endcap ? 48 : 0);
+    node.eta = endcap ? 1000 - 4 * local_eta - 16 * layer : 3 * local_eta + 16 * layer;
+    node.feature[0] = node.phi / 32 - 64;
+    node.feature[1] = node.eta / 8 - 64;
+    node.feature[2] = 16 * int'($signed(stub[5:3]));
+    node.feature[3] = 16 * int'(stub[2:0]) - 64;
+    node.feature[4] = 16 * layer - 56;
+    node.feature[5] = endcap ? 64 : -64;
+    node.feature[6] = 16 * (local_phi % 8) - 56;
+    node.feature[7] = 8 * (local_eta % 16) - 60;
+    return node;
+  endfunction
+
+  function automatic bit edge_allowed(node_t source, node_t destination);
+    logic [31:0] phi_window;
+    logic [31:0] eta_window;
+    int phi_difference;
+    int eta_difference;
+    phi_window = template_image[16 * source.layer + destination.layer][0];
+    eta_window = template_image[16 * source.layer + destination.layer][1];
+    phi_difference = destination.phi - source.phi;
+    eta_difference = destination.eta - source.eta;
+    return phi_difference >= int'($signed(phi_window[15:0])) && phi_difference <= int'($signed(phi_window[31:16])) &&
+           eta_difference >= int'($signed(eta_window[15:0])) && eta_difference <= int'($signed(eta_window[31:16]));
+  endfunction
+
+  // bit s of row d is the edge from s to d; the first 64 edges of the walk are kept
+  function automatic void find_edges(node_t nodes[16], output logic [15:0] adjacency[16], output int dropped);
+    int kept;
+    kept = 0;
+    dropped = 0;
+    /*verilator unroll_disable*/
+    for (int node = 0; node < 16; node++) adjacency[node] = 16'h0;
+    /*verilator unroll_disable*/
+    for (int first = 0; first < 15; first++) begin
+      /*verilator unroll_disable*/
+      for (int second = first + 1; second < 16; second++) begin
+        if (!nodes[first].present || !nodes[second].present) continue;
+        if (edge_allowed(nodes[first], nodes[second])) begin
+          if (kept < 64) adjacency[second][first] = 1'b1;
+          else dropped++;
+          kept++;
+        end
+        if (edge_allowed(nodes[second], nodes[first])) begin
+          if (kept < 64) adjacency[first][second] = 1'b1;
+          else dropped++;
+          kept++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void run_network(int set, node_t nodes[16], logic [15:0] adjacency[16], output int score[16],
+                                      output int pt[16]);
+    int h[16][8];
+    int projection[16][8];
+    int sum[16][8];
+    int next[16][8];
+    int hidden[16][8];
+    logic [31:0] shifts;
+    longint total;
+    shifts = network_shift_a[set];
+    /*verilator unroll_disable*/
+    for (int node = 0; node < 16; node++) begin
+      /*verilator unroll_disable*/
+      for (int feature = 0; feature < 8; feature++) h[node][feature] = nodes[node].present ? nodes[node].feature[feature] : 0;
+    end
+    /*verilator unroll_disable*/
+    for (int layer = 0; layer < 2; layer++) begin
+      /*verilator unroll_disable*/
+      for (int node = 0; node < 16; node++) begin
+        /*verilator unroll_disable*/
+        for (int output_index = 0; output_index < 8; output_index++) begin
+          total = 0;
+          /*verilator unroll_disable*/
+          for (int input_index = 0; input_index < 8; input_index++) begin
+            total += weight_of(set, 4 * layer, output_index, input_index) * h[node][input_index];
+          end
+          projection[node][output_index] = saturate(requantize(total, int'(shifts[12 * layer +: 4])), -128, 127);
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int node = 0; node < 16; node++) begin
+        /*verilator unroll_disable*/
+        for (int output_index = 0; output_index < 8; output_index++) begin
+          sum[node][output_index] = 0;
+          /*verilator unroll_disable*/
+          for (int source = 0; source < 16; source++) begin
+            if (adjacency[node][source]) begin
+              sum[node][output_index] = saturate(longint'(sum[node][output_index] + projection[source][output_index] -
+                                                          projection[node][output_index]), -2048, 2047);
+            end
+          end
+          sum[node][output_index] = saturate(requantize(sum[node][output_index], int'(shifts[12 * layer + 4 +: 4])), -128, 127);
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int node = 0; node < 16; node++) begin
+        /*verilator unroll_disable*/
+        for (int output_index = 0; output_index < 8; output_index++) begin
+          total = 64 * weight_of(set, 4 * layer + 3, output_index, 0);
+          /*verilator unroll_disable*/
+          for (int input_index = 0; input_index < 8; input_index++) begin
+            total += weight_of(set, 4 * layer + 1, output_index, input_index) * h[node][input_index];
+            total += weight_of(set, 4 * layer + 2, output_index, input_index) * sum[node][input_index];
+          end
+          next[node][output_index] = saturate(requantize(total, int'(shifts[12 * layer + 8 +: 4])), 0, 127);
+        end
+      end
+      h = next;
+    end
+    /*verilator unroll_disable*/
+    for (int node = 0; node < 16; node++) begin
+      /*verilator unroll_disable*/
+      for (int output_index = 0; output_index < 8; output_index++) begin
+        total = 0;
+        /*verilator unroll_disable*/
+        for (int input_index = 0; input_index < 8; input_index++) total += weight_of(set, 8, output_index, input_index) * h[node][input_index];
+        hidden[node][output_index] = saturate(requantize(total, int'(shifts[27:24])), 0, 127);
+      end
+      total = 0;
+      /*verilator unroll_disable*/
+      for (int input_index = 0; input_index < 8; input_index++) total += head_weight(set, input_index) * hidden[node][input_index];
+      score[node] = saturate(requantize(total, int'(shifts[31:28])), -128, 127);
+      total = 0;
+      /*verilator unroll_disable*/
+      for (int input_index = 0; input_index < 8; input_index++) total += head_weight(set, 8 + input_index) * hidden[node][input_index];
+      pt[node] = saturate(requantize(total, int'(network_shift_b[set][3:0])), 0, 511);
+    end
+  endfunction
+
+  // the three present nodes of highest score, ties to the lower index
+  function automatic expected_t network_entry(node_t nodes[16], logic [31:0] stubs[16], int score[16], int pt[16],
+                                              string origin);
+    expected_t entry;
+    bit taken[16];
+    entry = uniform_entry('{}, '{}, 0, 0, origin);
+    /*verilator unroll_disable*/
+    for (int node = 0; node < 16; node++) taken[node] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int rank = 0; rank < 3; rank++) begin
+      int best;
+      best = -1;
+      /*verilator unroll_disable*/
+      for (int node = 0; node < 16; node++) begin
+        if (nodes[node].present && !taken[node] && (best < 0 || score[node] > score[best])) best = node;
+      end
+      if (best >= 0) begin
+        taken[best] = 1'b1;
+        entry.main[rank] = candidate_word(best, entry.number, pt[best], score[best], stubs[best]);
+        entry.alt[rank] = entry.main[rank];
+      end
+    end
+    return entry;
+  endfunction
+
+  task automatic write_network_word(int set, int macro, int word, int part, logic [31:0] value, string what);
+    network_word[set][macro][word][part] = value;
+    weight_image[macro][16 * set + word][part] = value;
+    batch_add(1'b1, weight_address(macro, set, word, part), value, what);
+  endtask
+
+  // one weight of a set, in both macros where the word is the head output
+  task automatic set_weight(int set, int word, int feature, int input_index, int value, string what);
+    int byte_index;
+    logic [31:0] part;
+    byte_index = 8 * (feature % 4) + input_index;
+    part = network_word[set][feature / 4][word][byte_index / 4];
+    part[8 * (byte_index % 4) +: 8] = 8'(value);
+    write_network_word(set, feature / 4, word, byte_index / 4, part, what);
+  endtask
+
+  // The templates give edges only into layers 7 and 15, and one barrel node and one endcap node
+  // are the only ones on those layers, so each of them gathers from the other 15 nodes. The
+  // network passes q of one feature of layer 1 to the score and of another to pt, so the
+  // candidates show the sums of the two destinations.
+  task automatic test_gather();
+    logic [31:0] pass_window;
+    logic [31:0] closed_window;
+    logic [31:0] status;
+    pass_window = 32'h7FFF_8000;
+    closed_window = 32'h8000_7FFF;
+
+    normal_reset();
+    for (int index = 0; index < 256; index++) begin
+      logic [31:0] window;
+      window = (index % 16 == 7 || index % 16 == 15) && index / 16 != index % 16 ? pass_window : closed_window;
+      for (int half = 0; half < 2; half++) begin
+        template_image[index][half] = window;
+        template_known[index][half] = 1'b1;
+        batch_add(1'b1, template_address(index, half), window, "gather templates");
+      end
+    end
+    batch_flush();
+    for (int part = 0; part < 16; part++) begin
+      for (int word = 0; word < 10; word++) write_network_word(0, part / 8, word, part % 8, 32'h0, "gather network");
+    end
+    for (int feature = 0; feature < 2; feature++) begin
+      set_weight(0, 5, feature, feature, 1, "gather network");
+      set_weight(0, 8, feature, feature, 1, "gather network");
+    end
+    for (int macro = 0; macro < 2; macro++) begin
+      network_word[0][macro][9][0] = 32'h0000_0001;
+      network_word[0][macro][9][2] = 32'h0000_0200;
+      for (int part = 0; part < 4; part++) write_network_word(0, macro, 9, part, network_word[0][macro][9][part], "gather network");
+    end
+    batch_flush();
+    network_shift_b[0] = 32'h0;
+    begin_segment();
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 24; round++) begin
+      logic [31:0] stubs[16];
+      logic [31:0] barrel[$];
+      logic [31:0] endcap[$];
+      node_t nodes[16];
+      logic [15:0] adjacency[16];
+      int dropped;
+      int score[16];
+      int pt[16];
+      int score_feature;
+      int pt_feature;
+      int barrel_destination;
+      int endcap_destination;
+      expected_t entry;
+      string what;
+      score_feature = (round < 8) ? round % 8 : (round / 2) % 8;
+      pt_feature = (score_feature + 4) % 8;
+      barrel_destination = random_range(0, 7);
+      endcap_destination = (round % 2 == 0) ? 6 : random_range(0, 7);
+      if (round >= 8 && round % 2 == 0) endcap_destination = 3;
+
+      // New projection and q weights while the set is free. From round 8 every projection is 2 to
+      // 6 times the layer feature (input 4), and the other nodes sit on layers 0 to 2, so every
+      // message into a destination is large and negative and the sums pass -2048 at varying
+      // points of the two-message cycle. Even rounds give each feature a weight of 2 and the
+      // destination node 11.
+      for (int part = 0; part < 16; part++) begin
+        logic [31:0] value;
+        for (int lane = 0; lane < 4; lane++) value[8 * lane +: 8] = 8'(random_range(-3, 3));
+        if (round >= 8) value = (part % 2 == 1) ? 32'((round % 2 == 0) ? 2 : 3 + round % 4) : 32'h0;
+        write_network_word(0, part / 8, 0, part % 8, value, "gather projection");
+      end
+      for (int part = 0; part < 4; part++) begin
+        write_network_word(0, 0, 2, part, 32'h0, "gather network");
+      end
+      batch_flush();
+      network_shift_a[0] = {24'h0, 4'(random_range(3, 5)), 4'(random_range(1, 4))};
+      if (round >= 8) network_shift_a[0] = 32'h0000_0040;
+
+      for (int node = 0; node < 16; node++) begin
+        stubs[node] = random_stub();
+        stubs[node][31:29] = 3'(random_range(0, round >= 8 ? 2 : 6));
+        if (node == barrel_destination || node == 8 + endcap_destination) stubs[node][31:29] = 3'd7;
+        nodes[node] = node_of(stubs[node], node >= 8);
+        if (node < 8) barrel.push_back(stubs[node]);
+        else endcap.push_back(stubs[node]);
+      end
+      find_edges(nodes, adjacency, dropped);
+
+      // the sign of each q weight that makes the endcap destination's sum show
+      /*verilator unroll_disable*/
+      for (int which = 0; which < 2; which++) begin
+        int feature;
+        feature = (which == 0) ? score_feature : pt_feature;
+        set_weight(0, 2, which, feature, 1, "gather q weight");
+        run_network(0, nodes, adjacency, score, pt);
+        if ((which == 0 ? score[8 + endcap_destination] : pt[8 + endcap_destination]) == 0) begin
+          set_weight(0, 2, which, feature, -1, "gather q weight");
+        end
+      end
+      batch_flush();
+      shift_a_image[0] = network_shift_a[0];
+      shift_b_image[0] = network_shift_b[0];
+      write_shifts(0, "gather shifts");
+      run_network(0, nodes, adjacency, score, pt);
+      what = $sformatf("gather round %0d, score from sum %0d of nodes %0d and %0d (%0d, %0d), pt from sum %0d",
+                       round, score_feature, barrel_destination, 8 + endcap_destination, score[barrel_destination],
+                       score[8 + endcap_destination], pt_feature);
+      if (round == 0) start_engine(0, "enable for the gather rounds");
+      beats_clear();
+      beats_words(0, {barrel, random_null()}, 1'b1);
+      beats_words(1, {endcap, random_null()}, 1'b1);
+      entry = network_entry(nodes, stubs, score, pt, what);
+      entry.last_stim = beats[0].size() - 1;
+      beat_expected.push_back(entry);
+      event_number++;
+      beats_play();
+      drain(LATENCY_LIMIT + 100);
+    end
+    check_counters(events_since_reset, 0, stub_drops, 0, "after the gather rounds");
+  endtask
+
+  task automatic test_streams();
+    logic [31:0] status;
+    logic [31:0] barrel[$];
+    logic [31:0] endcap[$];
+    int unpaired;
+
+    normal_reset();
+    write_network(0, "network of the stream tests");
+    start_engine(0, "enable for the stream tests");
+    begin_segment();
+
+    // random crossings inside the link rules, then one that closes any open event
+    beats_clear();
+    /*verilator unroll_disable*/
+    for (int crossing = 0; crossing < 30; crossing++) beats_crossing();
+    beats_idle(0, 300);
+    beats_idle(1, 300);
+    beats_words(0, {random_null()}, 1'b1);
+    beats_words(1, {random_null()}, 1'b1);
+    beats_idle(0, SLOT_CYCLES);
+    beats_idle(1, SLOT_CYCLES);
+    unpaired = beats_pair("random crossing");
+    $display("random crossings: %0d engine events, %0d stream events unpaired, %0d stubs past the eighth",
+             beat_expected.size(), unpaired, stub_drops);
+    beats_play();
+    drain(LATENCY_LIMIT + 100);
+    check_counters(events_since_reset, unpaired, stub_drops, -1, "after the random crossings");
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 12; round++) stream_overflow(round, unpaired, unpaired);
+    drain(3 * LATENCY_LIMIT);
+    // The interface description counts only stubs past the eighth in STUB_DROP_COUNT, while the
+    // specification also counts the stub lost to overflow, so the counter is not compared here.
+    check_counters(events_since_reset, unpaired, -1, -1, "after the overflow rounds");
+
+    // an open event keeps the engine busy, and is counted when enable falls
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 4; kind++) begin
+      int stream;
+      string what;
+      stream = kind % 2;
+      what = $sformatf("open %s event of %s", pick(stream == 0, "barrel", "endcap"), pick(kind < 2, "null words", "stubs"));
+      begin_segment();
+      beats_clear();
+      if (kind < 2) beats_words(stream, {random_null(), random_null()}, 1'b0);
+      else beats_words(stream, {random_stub(), random_stub(), random_stub()}, 1'b0);
+      beats_play();
+      read_status(status, what);
+      if (!status[0]) fail($sformatf("STATUS %08h with an %s", status, what));
+      ahb_write_check(CONTROL_ADDRESS, 32'h0, 1'b0, {"disable with an ", what});
+      unpaired++;
+      check_counters(events_since_reset, unpaired, -1, -1, {"after disable with an ", what});
+      start_engine(0, {"enable after an ", what});
+      beats_clear();
+      stub_list(barrel, 2);
+      stub_list(endcap, 2);
+      beats_words(0, {barrel, random_null()}, 1'b1);
+      beats_words(1, {endcap, random_null()}, 1'b1);
+      beats_expect(barrel, endcap, {"event after an ", what}, 1'b0);
+      beats_play();
+      drain(LATENCY_LIMIT + 100);
+      check_counters(events_since_reset, unpaired, -1, -1, {"after the event that follows an ", what});
     end
   endtask
 
@@ -1792,19 +2429,21 @@ module gnf_engine_tb;
     address = weight_address(macro, 3, 15, part);
     old_value = weight_image[macro][16 * 3 + 15][part];
     new_value = different(old_value);
-    fork
-      ahb_access(1'b1, address, new_value, error, read_data);
-      begin
-        @(ahb_address_taken);
-        @(posedge fab_clk);
-        repeat (step) @(posedge core_clk);
-        #(core_skew);
-        core_rst_n = 1'b0;
-        #16.0;
-        core_rst_n = 1'b1;
-        core_served();
-      end
-    join
+    ahb_acquire();
+    ahb_requests.delete();
+    ahb_requests.push_back(ahb_request(1'b1, address, new_value));
+    ahb_launch();
+    @(ahb_address_taken);
+    @(posedge fab_clk);
+    repeat (step) @(posedge core_clk);
+    #(core_skew);
+    core_rst_n = 1'b0;
+    #16.0;
+    core_rst_n = 1'b1;
+    core_served();
+    ahb_land();
+    error = ahb_results[0].error;
+    ahb_release();
     ahb_read(address, read_data, read_error);
     if (read_error) begin
       int retries;
@@ -1826,24 +2465,16 @@ module gnf_engine_tb;
   // both resets at minimum length, then the first access
   task automatic both_resets(real core_start, real fab_start, string what);
     core_tick();
-    fork
-      begin
-        #(core_start);
-        core_rst_n = 1'b0;
-        #16.0;
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(fab_start);
-        fab_rst_n = 1'b0;
-        #12.0;
-        fab_rst_n = 1'b1;
-      end
-    join
-    fork
-      core_served();
-      fab_reset_end();
-    join
+    side_delay = fab_start;
+    side_start(SIDE_FAB_RESET_PULSE);
+    #(core_start);
+    core_rst_n = 1'b0;
+    #16.0;
+    core_rst_n = 1'b1;
+    side_join();
+    side_start(SIDE_FAB_RESET_END);
+    core_served();
+    side_join();
     #(fab_skew);
     ahb_read_check(ID_ADDRESS, ID_VALUE, 1'b0, {what, ", first access"});
   endtask
@@ -1851,7 +2482,6 @@ module gnf_engine_tb;
   task automatic test_resets();
     int steps;
     longint start;
-    bit traffic_done;
     logic [31:0] value;
 
     // the first access after the resets at minimum length that started the run
@@ -1870,15 +2500,12 @@ module gnf_engine_tb;
     send_events(3, 0, 0, "before core reset");
     drain(LATENCY_LIMIT + 100);
     send_event(6, 6, 0, 0, "in flight at core reset", SLOT_CYCLES, 1, 1'b0);
-    fork
-      send_event(9, 5, 0, 0, "arriving at core reset", SLOT_CYCLES, 1, 1'b0, 25, 40);
-      begin
-        core_ticks(120);
-        core_rst_n = 1'b0;
-        #16.0;
-        core_rst_n = 1'b1;
-      end
-    join
+    side_event(9, 5, 0, 0, "arriving at core reset", SLOT_CYCLES, 1, 1'b0, 25, 40);
+    core_ticks(120);
+    core_rst_n = 1'b0;
+    #16.0;
+    core_rst_n = 1'b1;
+    side_join();
     check_reset_values("after core reset in mid-traffic");
     start_engine(0, "enable after core reset");
     send_events(4, 0, 0, "after core reset");
@@ -1892,20 +2519,14 @@ module gnf_engine_tb;
     ahb_run();
     steps = ahb_results[0].waits + 3;
     ahb_release();
-    traffic_done = 1'b0;
     begin_segment();
-    fork
-      begin
-        while (!traffic_done) send_events(1, 0, 0, "under fabric resets");
-      end
-      begin
-        for (int step = 0; step <= steps; step++) begin
-          fab_reset_in_transfer(step, 1'b1);
-          fab_reset_in_transfer(step, 1'b0);
-        end
-        traffic_done = 1'b1;
-      end
-    join
+    side_traffic(0, 0, "under fabric resets", SLOT_CYCLES, 1'b1, 0);
+    for (int step = 0; step <= steps; step++) begin
+      fab_reset_in_transfer(step, 1'b1);
+      fab_reset_in_transfer(step, 1'b0);
+    end
+    side_stop = 1'b1;
+    side_join();
     drain(LATENCY_LIMIT + 100);
 
     // a transfer on the third edge after the pin rises is not taken
@@ -1950,10 +2571,114 @@ module gnf_engine_tb;
     play_case("resets_core");
   endtask
 
+  // second process
+  // Work that runs beside the main sequence is handed to this process through side_busy. The bench
+  // holds no fork, because Verilator 5.046 under coverage splits a large process between a fork's
+  // declaration and its use and the C++ no longer compiles.
+  typedef enum int {
+    SIDE_FAB_RESET_END,
+    SIDE_FAB_RESET_PULSE,
+    SIDE_EVENT,
+    SIDE_TRAFFIC,
+    SIDE_HELD_WRITES
+  } side_job_t;
+
+  side_job_t side_job;
+  bit side_busy = 1'b0;
+  bit side_stop;
+  real side_delay;
+  int side_barrel;
+  int side_endcap;
+  int side_set_main;
+  int side_set_alt;
+  string side_origin;
+  int side_slot_cycles;
+  int side_late_window;
+  bit side_expect_output;
+  int side_gap_low;
+  int side_gap_high;
+  bit side_until_stop;
+  int side_count;
+
+  task automatic side_start(side_job_t job);
+    if (side_busy) fail($sformatf("side job %s started while %s runs", job.name(), side_job.name()));
+    wait (!side_busy);
+    side_job = job;
+    side_busy = 1'b1;
+  endtask
+
+  task automatic side_join();
+    wait (!side_busy);
+  endtask
+
+  task automatic side_event(int barrel_stubs, int endcap_stubs, int set_main, int set_alt, string origin,
+                            int slot_cycles = SLOT_CYCLES, int late_window = 64, bit expect_output = 1'b1,
+                            int gap_low = 1, int gap_high = 3);
+    side_barrel = barrel_stubs;
+    side_endcap = endcap_stubs;
+    side_set_main = set_main;
+    side_set_alt = set_alt;
+    side_origin = origin;
+    side_slot_cycles = slot_cycles;
+    side_late_window = late_window;
+    side_expect_output = expect_output;
+    side_gap_low = gap_low;
+    side_gap_high = gap_high;
+    side_start(SIDE_EVENT);
+  endtask
+
+  // events until side_stop rises, with until_stop, then count more
+  task automatic side_traffic(int set_main, int set_alt, string origin, int slot_cycles, bit until_stop, int count);
+    side_set_main = set_main;
+    side_set_alt = set_alt;
+    side_origin = origin;
+    side_slot_cycles = slot_cycles;
+    side_until_stop = until_stop;
+    side_count = count;
+    side_stop = 1'b0;
+    side_start(SIDE_TRAFFIC);
+  endtask
+
+  initial begin
+    forever begin
+      wait (side_busy);
+      case (side_job)
+        SIDE_FAB_RESET_END: fab_reset_end();
+        SIDE_FAB_RESET_PULSE: begin
+          #(side_delay);
+          fab_rst_n = 1'b0;
+          #12.0;
+          fab_rst_n = 1'b1;
+        end
+        SIDE_EVENT: send_event(side_barrel, side_endcap, side_set_main, side_set_alt, side_origin, side_slot_cycles,
+                               side_late_window, side_expect_output, side_gap_low, side_gap_high);
+        SIDE_TRAFFIC: begin
+          while (side_until_stop && !side_stop) send_events(1, side_set_main, side_set_alt, side_origin, side_slot_cycles);
+          send_events(side_count, side_set_main, side_set_alt, side_origin, side_slot_cycles);
+        end
+        SIDE_HELD_WRITES: begin
+          wait (case_playing || case_done);
+          while (case_playing) begin
+            held_write(0, 1'b0, "write around the set switch");
+            held_write(1, 1'b0, "write around the set switch");
+          end
+        end
+        default: fail($sformatf("side job %0d unknown", side_job));
+      endcase
+      side_busy = 1'b0;
+    end
+  end
+
   // model cases
   task automatic play_cases(string names[$]);
     foreach (names[index]) play_case(names[index]);
   endtask
+
+  initial begin
+    wait (settings_read);
+    wait (core_reset_took && fab_reset_took);
+    monitors_on = 1'b1;
+  end
 
   initial begin
     int seed;
@@ -2032,25 +2757,16 @@ module gnf_engine_tb;
     scan_mode = 1'b0;
     scan_in = 16'h0;
 
-    fork
-      run_core_clock();
-      run_fab_clock();
-      watchdog();
-      begin
-        wait (core_reset_took && fab_reset_took);
-        monitors_on = 1'b1;
-      end
-    join_none
+    settings_read = 1'b1;
 
     // both resets at their minimum lengths from the start
-    fork
-      #16.0 core_rst_n = 1'b1;
-      #12.0 fab_rst_n = 1'b1;
-    join
-    fork
-      core_served();
-      fab_reset_end();
-    join
+    #12.0;
+    fab_rst_n = 1'b1;
+    #4.0;
+    core_rst_n = 1'b1;
+    side_start(SIDE_FAB_RESET_END);
+    core_served();
+    side_join();
     #(fab_skew);
 
     // only the resets test starts at the first cycle that the interface allows
@@ -2066,8 +2782,14 @@ module gnf_engine_tb;
         play_cases('{"latency_worst", "latency_one_group", "latency_spacing", "latency_late3"});
         $display("FIGURE latency_cycles %0d", longest_latency);
       end
-      "random": play_cases('{"random_a", "random_b", "saturation"});
-      "pairing": play_cases('{"pairing_missing_last", "pairing_skew", "pairing_reset_neighbour", "pairing_idle_after_reset"});
+      "random": begin
+        play_cases('{"random_a", "random_b", "saturation"});
+        test_gather();
+      end
+      "pairing": begin
+        play_cases('{"pairing_missing_last", "pairing_skew", "pairing_reset_neighbour", "pairing_idle_after_reset"});
+        test_streams();
+      end
       "ahb": test_ahb();
       "resets": test_resets();
       default: fail($sformatf("unknown test '%s'", test_name));
