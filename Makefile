@@ -25,7 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
-.PHONY: all synth floorplan scan slices pdn gpl place report image clean ci
+.PHONY: all synth floorplan scan slices pdn gpl place report image clean ci \
+	stitch cts cts_report grt route final_report gds signoff
 
 all: report image
 
@@ -96,7 +97,61 @@ clean:
 
 # the landing check: function and lock, then the flow through global placement
 ci:
-	signoff run signoff/gnf_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/gnf_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
 	$(MAKE) gpl
 	signoff run signoff/gnf_engine.toml --early $(BUILD_DIR)/6_gpl.odb -j $(THREADS) --out $(BUILD_DIR)/signoff/early
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/6_gpl.odb
+
+stitch: place
+	$(STAGE) stitch \
+		--inputs $(COMMON) flow/stitch.tcl $(BUILD_DIR)/7_place.odb \
+		--outputs $(BUILD_DIR)/8_stitch.odb $(BUILD_DIR)/chains.tsv \
+		-- $(OPENROAD) flow/stitch.tcl
+
+cts: stitch
+	$(STAGE) cts \
+		--inputs $(COMMON) flow/corners.tcl flow/cts.tcl $(BUILD_DIR)/8_stitch.odb $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/9_cts.odb \
+		-- $(OPENROAD) flow/cts.tcl
+
+cts_report: cts
+	$(STAGE) cts_report \
+		--inputs $(COMMON) flow/corners.tcl flow/timing_report.tcl $(BUILD_DIR)/9_cts.odb $(SDC_FILE) \
+		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/cts_timing_$(corner).txt) \
+		-- sh -c 'for corner in SS TT FF; do \
+		REPORT_STAGE=cts REPORT_CORNER=$$corner $(OPENROAD) flow/timing_report.tcl || exit 1; done'
+
+grt: cts
+	$(STAGE) grt \
+		--inputs $(COMMON) flow/corners.tcl flow/global_route.tcl $(BUILD_DIR)/9_cts.odb $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/10_grt.odb \
+		-- $(OPENROAD) flow/global_route.tcl
+
+route: grt
+	$(STAGE) route \
+		--inputs $(COMMON) flow/route.tcl $(BUILD_DIR)/10_grt.odb \
+		--outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+		-- $(OPENROAD) flow/route.tcl
+
+final_report: route
+	$(STAGE) final_report \
+		--inputs $(COMMON) flow/corners.tcl flow/timing_report.tcl $(BUILD_DIR)/final.odb $(SDC_FILE) \
+		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/final_timing_$(corner).txt) \
+		-- sh -c 'for corner in SS TT FF; do \
+		REPORT_STAGE=final REPORT_CORNER=$$corner $(OPENROAD) flow/timing_report.tcl || exit 1; done'
+
+gds: route
+	$(STAGE) gds \
+		--inputs scripts/stream_gds.py scripts/routed_image.py $(BUILD_DIR)/final.def \
+		--outputs $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/routed.png \
+		-- sh -c '$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/gds && \
+		$(PYTHON_EXE) scripts/routed_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/routed.png'
+
+# The whole sign-off: every stage from synthesis to GDS, the sign-off
+# command, and the project's own checks. Each failure not listed in
+# signoff/pending makes the target fail, after all of them have run.
+signoff: gds final_report cts_report
+	status=0; \
+	signoff run signoff/gnf_engine.toml -j $(THREADS) --out build/signoff/gnf_engine || status=1; \
+	$(PYTHON) scripts/own_checks.py --build $(BUILD_DIR) || status=1; \
+	exit $$status

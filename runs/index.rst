@@ -48,5 +48,24 @@ placement.
      -
      - 10,475
 
-Run r03 is the reference for the README's figures. The WNS of r02 and r03
+   * - :doc:`r04_clock_tree_global_route`
+     - RTL of cb96114; stage scripts committed with this record
+     - global route
+     - -171.6 (SS)
+     - -1961.5
+     - 10.6 (SS), 0.5 (FF)
+     - 0
+     -
+     - 15,553 (design area)
+   * - :doc:`r05_detailed_route`
+     - RTL of cb96114; stage scripts committed with this record
+     - detailed route, not converged
+     -
+     -
+     -
+     -
+     - about 19,800 markers
+     -
+
+Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -1,0 +1,263 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir corners.tcl]
+
+open_corners [file join $build_dir 8_stitch.odb]
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_gate_of {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return root
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return root
+}
+
+# The SRAM clock pins leave the root before the tree is built. Left on it,
+# the builder gives the macros a tree of their own that arrives well ahead
+# of the registers, and every SRAM input then needs hold buffers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getName] ne "core_clk"} {
+        fail "clock pin of [$inst getName] is not on core_clk"
+    }
+    $pin disconnect
+    lappend sram_clocks $inst
+}
+if {[llength $sram_clocks] != 6} {
+    fail "found [llength $sram_clocks] SRAM clock pins, expected 6"
+}
+
+# LVT buffers only, and small clusters to keep every leaf slew within 60 ps
+# at SS. The tree keeps the default wire rule, because the builder's
+# double-spaced rule is known to stop repair_timing (ODB-0445) and global
+# route (GRT-0183) on this platform.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 25 \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# each SRAM clock pin joins the nearest ungated leaf of the register tree
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ![string match clknet* [$output getName]] || [clock_gate_of $output] ne "root"} {
+        continue
+    }
+    set flops 0
+    foreach iterm [$output getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $scan_master} {
+            incr flops
+        }
+    }
+    if {$flops} {
+        lappend leaves $inst $output
+    }
+}
+set sram_report {}
+foreach inst $sram_clocks {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best {}
+    set best_distance 0
+    foreach {buffer net} $leaves {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "no leaf of the core_clk tree for [$inst getName]"
+    }
+    $pin connect $best
+    lappend sram_report [format "%-40s on %-40s %.1f um from its buffer" [$inst getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+puts [join $sram_report \n]
+
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The builder balances each gated branch against the free registers only
+# roughly: after it, the branch means at SS spread from 273 to 374 ps around
+# a free mean of 323 ps. Each gate is therefore moved toward the free mean.
+# An early gate gets buffers ahead of its clock pin, and a late one skips the
+# delay buffers that the builder or an earlier round put ahead of it. Moving
+# a gate up past an ordinary tree buffer loads the nets of its neighbours,
+# and the rounds then did not settle.
+proc branch_latencies {clock} {
+    set found [dict create]
+    set gates [dict create]
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all $clock]} {
+        fail "$clock reaches no register"
+    }
+    dict for {pin corners} [dict get $all $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {![dict exists $gates $net]} {
+            dict set gates $net [clock_gate_of $net]
+        }
+        dict lappend found [dict get $gates $net] [expr {[dict get $corners SS] * 1e12}]
+    }
+    set means [dict create]
+    dict for {gate values} $found {
+        dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc drop_if_unloaded {buffer} {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+        return
+    }
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set upper [$iterm getInst]
+            if {[string match BUF* [[$upper getMaster] getName]]} {
+                drop_if_unloaded $upper
+            }
+        }
+    }
+}
+
+set balance_tolerance 8.0
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_count 0
+set pad_delay 25.0
+set balance_log {}
+foreach clock {core_clk fab_clk} {
+    for {set round 0} {$round < 4} {incr round} {
+        set means [branch_latencies $clock]
+        if {![dict exists $means root]} {
+            fail "$clock has no ungated registers to balance against"
+        }
+        set target [dict get $means root]
+        set moved 0
+        dict for {gate mean} $means {
+            if {$gate eq "root"} {
+                continue
+            }
+            set clock_pin [$gate findITerm CLK]
+            set error [expr {$mean - $target}]
+            lappend balance_log [format "%-9s round %d  %-52s %7.1f ps against %7.1f" $clock $round [$gate getName] $mean $target]
+            if {$error < -$balance_tolerance} {
+                set count [expr {min(4, int(round(-$error / $pad_delay)))}]
+                if {$count == 0} {
+                    continue
+                }
+                lassign [$gate getLocation] x y
+                for {set index 0} {$index < $count} {incr index} {
+                    set buffer [odb::dbInst_create $block $pad_master "clock_balance_$pad_count"]
+                    set net [odb::dbNet_create $block "clock_balance_net_$pad_count"]
+                    $net setSigType CLOCK
+                    [$buffer findITerm A] connect [$clock_pin getNet]
+                    $clock_pin disconnect
+                    $clock_pin connect $net
+                    [$buffer findITerm Y] connect $net
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    incr pad_count
+                }
+                incr moved
+            } elseif {$error > $balance_tolerance} {
+                set driver {}
+                foreach iterm [[$clock_pin getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^(delaybuf|clock_balance_)} [$driver getName]]} {
+                    continue
+                }
+                set upper [[$driver findITerm A] getNet]
+                if {[llength [$upper getBTerms]]} {
+                    continue
+                }
+                $clock_pin disconnect
+                $clock_pin connect $upper
+                drop_if_unloaded $driver
+                incr moved
+            }
+        }
+        estimate_parasitics -placement
+        if {!$moved} {
+            break
+        }
+    }
+}
+set means [branch_latencies core_clk]
+set target [dict get $means root]
+set worst 0.0
+dict for {gate mean} $means {
+    set worst [expr {max($worst, abs($mean - $target))}]
+}
+lappend balance_log [format "core_clk gate branches after balancing: worst mean %.1f ps from the free mean %.1f ps" $worst $target]
+puts [lindex $balance_log end]
+
+puts "after the tree, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew -setup
+report_clock_skew -hold
+report_design_area
+
+set report [open [file join $report_dir cts_balance.txt] w]
+puts $report [join $sram_report \n]
+puts $report ""
+puts $report [join $balance_log \n]
+close $report
+
+save_database 9_cts.odb

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_database [file join $build_dir 10_grt.odb]
+
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+    fail "10_grt.odb holds no global routes"
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+    -output_drc [file join $report_dir route_drc.rpt] \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+if {![design_is_routed]} {
+    fail "nets are left unrouted"
+}
+set antenna_violations [check_antennas -report_file [file join $report_dir route_antennas.txt]]
+if {$antenna_violations} {
+    fail "$antenna_violations antenna violations after detailed route"
+}
+
+# Every gap in every row gets a filler cell. Decap cells stay out, since
+# cells added after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# router markers left in the final report
+set markers 0
+set drc_file [file join $report_dir route_drc.rpt]
+if {[file exists $drc_file]} {
+    set channel [open $drc_file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+
+set report [open [file join $report_dir route.txt] w]
+puts $report "router violations left: $markers"
+puts $report "antenna violations: $antenna_violations"
+close $report
+puts [exec cat [file join $report_dir route.txt]]
+report_design_area
+
+save_database final.odb
+write_def [file join $build_dir final.def]
+write_verilog [file join $build_dir final.v]
