@@ -130,7 +130,7 @@ grt: cts
 route: grt
 	$(STAGE) route \
 		--inputs $(COMMON) flow/route.tcl $(BUILD_DIR)/10_grt.odb \
-		--outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+		--outputs $(BUILD_DIR)/11_route.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
 		-- $(OPENROAD) flow/route.tcl
 
 final_report: route

@@ -16,14 +16,18 @@ detailed_route \
 if {![design_is_routed]} {
     fail "nets are left unrouted"
 }
+# kept before fill, so that a later step never costs the routing
+save_database 11_route.odb
+
 set antenna_violations [check_antennas -report_file [file join $report_dir route_antennas.txt]]
 if {$antenna_violations} {
     fail "$antenna_violations antenna violations after detailed route"
 }
 
-# Every gap in every row gets a filler cell. Decap cells stay out, since
-# cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every gap in every row gets a filler cell, of both threshold flavours, so
+# that each gap can take the implant of its neighbours. Decap cells stay out,
+# since cells added after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

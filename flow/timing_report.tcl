@@ -29,6 +29,11 @@ if {$stage eq "final"} {
     set rules [file join $platform_dir rcx_patterns.rules]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
+
+    # the timer sees the extraction only once it is read back as SPEF
+    set spef [file join $build_dir final_$corner.spef]
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted with [file tail $rules]"
 } else {
     estimate_parasitics -placement

@@ -67,5 +67,15 @@ placement.
      - about 19,800 markers
      -
 
+   * - :doc:`r06_first_signoff`
+     - RTL of cb96114; stage scripts of this record's commit
+     - detailed route, 3 iterations; GDS; sign-off run
+     - -100.8 (SS)
+     - -2205
+     - -2.1 (FF)
+     - 0
+     - 18,755 router markers
+     - 61.3% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -14,7 +14,6 @@ CELL_GDS = [PLATFORM / "gds" / f"asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("L"
 LEFS = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"] + \
     [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")] + \
     [PLATFORM / "lef" / f"{macro}.lef" for macro in SRAM_MACROS]
-VIA_LAYERS = {f"V{index}": (number, 0) for index, number in enumerate((21, 25, 35, 45, 55, 65, 75), start=1)}
 
 
 def main():
@@ -55,30 +54,36 @@ def main():
     if result.returncode != 0 or "[ERROR]" in log:
         sys.exit(f"stream_gds: klayout failed with exit code {result.returncode}, see {work / 'stream.log'}")
 
-    # the stream holds every placed cell and the routed vias
+    # the stream holds every placed cell and every via of the routed nets
+    text = def_path.read_text(errors="replace")
+    components = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if nets is None:
+        sys.exit(f"stream_gds: {def_path} has no NETS section")
+    routed_vias = len(re.findall(r"\)\s+(?!NEW\b|RECT\b|MASK\b|\()[A-Za-z_]\w*", nets.group(1)))
+
     layout = db.Layout()
     layout.read(str(gds_path))
     top = layout.cell("gnf_engine")
     if top is None:
         sys.exit("stream_gds: no gnf_engine cell in the stream")
-    components = int(re.search(r"^COMPONENTS (\d+) ;", def_path.read_text(errors="replace"), re.M).group(1))
-    instances = sum(1 for instance in top.each_inst() if not layout.cell(instance.cell_index).name.startswith("VIA"))
-    figures = [f"cell instances {instances} (DEF components {components})"]
-    missing = []
-    for name, (number, datatype) in VIA_LAYERS.items():
-        index = layout.find_layer(number, datatype)
-        shapes = 0
-        if index is not None:
-            shapes = sum(1 for _ in top.begin_shapes_rec(index).each())
-        figures.append(f"{name} shapes {shapes}")
-        if shapes == 0 and name in ("V1", "V2", "V3"):
-            missing.append(name)
+    instances = 0
+    via_instances = 0
+    for instance in top.each_inst():
+        if layout.cell(instance.cell_index).name.upper().startswith("VIA"):
+            via_instances += instance.size()
+        else:
+            instances += instance.size()
+    figures = [f"cell instances {instances} (DEF components {components})",
+               f"via instances {via_instances} (vias on routed nets in the DEF {routed_vias})"]
     print("\n".join(figures))
     (work / "stream_figures.txt").write_text("\n".join(figures) + "\n")
     if instances != components:
         sys.exit(f"stream_gds: {instances} cell instances in the stream against {components} in the DEF")
-    if missing:
-        sys.exit(f"stream_gds: no shapes on {', '.join(missing)}, so the vias were lost")
+    if routed_vias == 0:
+        sys.exit(f"stream_gds: {def_path} has no routed signal vias")
+    if via_instances < routed_vias:
+        sys.exit(f"stream_gds: {via_instances} vias in the stream against {routed_vias} on routed nets, so vias were lost")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 The picture shows the placed design of run r03: stub buffers at the west corners, template macros beside the edge finder, the node file as bit-sliced columns (blue), the lane registers as horizontal slices (red) and the weight macros at the east end.
 
-**The design is not signed off.** Placement meets its setup target. The first pass beyond placement built the scan chains, the clock trees and a global route without overflow, but setup after the tree misses by 172 ps in one lane and detailed routing did not converge (run r05), so there is no routed database, GDS or whole sign-off run yet.
+**The design is not signed off.** Placement meets its setup target. The first pass beyond placement built the scan chains, the clock trees and a global route without overflow, but setup after the tree misses by 172 ps in one lane and detailed routing did not converge (run r05), A shortened route was streamed to GDS and run through a whole sign-off, which failed on setup, hold, clock slew, routing, DRC and LVS (run r06); IR drop was 1.87% and power 42.7 mW.
 
 ## Targets and results
 
