@@ -6,7 +6,7 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 The picture shows the placed design of run r03: stub buffers at the west corners, template macros beside the edge finder, the node file as bit-sliced columns (blue), the lane registers as horizontal slices (red) and the weight macros at the east end.
 
-**The design is not signed off.** Placement meets its setup target. The first pass beyond placement built the scan chains, the clock trees and a global route without overflow, but setup after the tree misses by 172 ps in one lane and detailed routing did not converge (run r05), A shortened route was streamed to GDS and run through a whole sign-off, which failed on setup, hold, clock slew, routing, DRC and LVS (run r06); IR drop was 1.87% and power 42.7 mW.
+**The design is not signed off.** Placement meets its setup target. The first pass beyond placement built the scan chains, the clock trees and a global route without overflow, but setup after the tree misses by 172 ps in one lane and detailed routing did not converge (run r05). A shortened route was streamed to GDS and run through a whole sign-off, which failed on setup, hold, clock slew, routing, DRC and LVS (run r06); IR drop was 1.87% and power 42.7 mW.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Open, listed in `signoff/pending` with figures:
 - the power grid also puts block pins on M8 at the west and east edges, where the plan has M9 only;
 - a tap gap near x = 100 um leaves 17 to 24 cells more than 30 um from a tap at global placement.
 
-Open and not yet in `signoff/pending`, because no check has judged them yet: setup after the clock tree (lane 25's multiplier, run r04), detailed routing (the power grid's M5 straps and M2-to-M5 via stacks block M4 and M5, run r05), GDS, the hand-off views (LEF, Liberty at SS and FF), IR drop, and a whole `signoff` run with `make signoff`. The RTL is not frozen and the outline is still derived from each netlist.
+Open and not yet in `signoff/pending`, because they come from a sign-off run outside `make signoff` (run r06): setup at SS (-100.8 ps, lane 25) and hold at FF (-2.1 ps), clock slew at TT (80 ps against 60), port skew, slew on the `scan_en` distribution, routing markers at the SRAM pin edges, DRC, LVS, and the unexplained `rtl` and `structure` failures. The hand-off views (LEF, Liberty at SS and FF) are not built. The RTL is not frozen and the outline is still derived from each netlist.
 
 ## Using the repository
 
