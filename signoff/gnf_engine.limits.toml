@@ -72,3 +72,8 @@ max = 350
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 400
+
+# outline fixed at RTL freeze: die 229.500 x 114.750 um
+[[goal]]
+figure = "die_area_um2"
+max = 26335.2
