@@ -64,7 +64,7 @@ Runs
    * - ``test=latency``
      - both worst-case events of the specification, events at the shortest spacing that the link rules allow after a worst-case event, jittered worst-case events, and three back-to-back late events; prints ``FIGURE latency_cycles N``, the longest latency seen
    * - ``test=random``
-     - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways; directed gather events checked against the bench's own model of the specification, with sums held at -2048
+     - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways; directed gather events checked against the bench's own model of the specification, with sums held at -2048; gather order events in which destination group 3 is gathered first
    * - ``test=pairing``
      - a missing ``last``, skewed streams, a reset that would join neighbouring crossings, an idle cycle inside an event after a reset; random crossings inside the link rules, queue overflow beyond them, and an open event ended by clearing ``enable``
    * - ``test=ahb``
@@ -105,16 +105,38 @@ In CI the floorplan check runs on the globally placed database with
 ``--before-stitch``, which reports the chains as not judged, because they are
 stitched after detailed placement.
 
+Mutants
+=======
+
+The sign-off mutant check draws its mutants from the RTL, and a mutant that
+no run catches is answered by a test written from the specification or by a
+reason why no behaviour at the ports can differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Written for
+     - What it does
+   * - gather order events (``test=random``)
+     - bit 0 of the running in-edge count of destination 14 inverted after source 12 in ``edge_gather``, which counts one in-edge too few when sources 0 to 12 give an odd number
+     - The templates of the directed gather events and a few more give node 14 three in-edges from nodes 1 to 3, node 15 nine, and nodes 0, 4 and 8 fifteen each, so group 3 has 9 gather cycles against 11 in every other group. Group 3 is then gathered first and its update pass starts on its sums with the array idle, and it reads the sums of node 15, the last destination, in the first cycle in which they are written. The projection is the quality feature and only node 15 has a score, positive from one sign of its sum in one event and from the other in a second. A pass that starts one cycle early reads an older sum of node 15 and loses node 15 from the candidates. The bench checks that each event keeps this shape before it compares the candidates with its own model.
+
+Two mutants of the current draw are not caught, and no test is planned for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``write`` stuck at 1 in the clock-gate enable of queue entry 0 of the endcap stub input
+     - The entry is then loaded in every cycle in which the write pointer is on it. In such a cycle the entry holds no word that will be read, because it is either the next free entry or, with all nine entries in use, the head, whose word is already in the head register. The only other change is the head word while the queue is empty, which the node builder does not use. No behaviour at the ports can differ, so the ``write`` term of each entry's gate enable saves power and has no function.
+   * - ``state_q == MERGE`` stuck at 1 in the load enable of the weight read data register
+     - The register then also loads in every cycle while the last access was not a write. A weight read is answered in the cycle after its merge step, from the value loaded in that step, so every read returns the same data. The one change at the ports is ``ahb_hrdata`` after an OKAY weight write, which then shows a part of the word held at the weight macro instead of the data of the last weight read. AHB-Lite leaves HRDATA undefined in a write and the interface description gives it no value, so no test checks it.
+
 Known limits
 ============
 
-Three mutants survive the bench. An inverted clock-gate enable of queue entry
-0 in the endcap stub input changes no port behaviour that a test reached, even
-with the queue full at every starting position. An inverted bit of one
-destination's in-edge count in the gather changes only the order of the
-destination groups, which the specification states only as an estimate of the
-schedule. A stuck load enable of the weight read-data register adds loads that
-no output uses. Queue overflow lies outside the link rules, so the reference
-model does not cover it and the bench checks it against its own model without
-the latency bound.
-
+Queue overflow lies outside the link rules, so the reference model does not
+cover it and the bench checks it against its own model without the latency
+bound.

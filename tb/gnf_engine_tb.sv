@@ -2288,6 +2288,120 @@ module gnf_engine_tb;
     check_counters(events_since_reset, 0, stub_drops, 0, "after the gather rounds");
   endtask
 
+  // Group 3 is made the group of fewest gather cycles, so it is gathered first and its update pass
+  // starts on its sums with the array idle. The pass then reads the sums of node 15, the last
+  // destination, in the first cycle that they are written, and node 15 is the only node with a
+  // score, so a pass that starts a cycle early changes the candidates. Node 14 has three in-edges,
+  // so the gather cycles of the group rest on rounding up an odd count.
+  task automatic test_gather_order();
+    logic [31:0] pass_window;
+    int station[16];
+    int opened[$];
+
+    pass_window = 32'h7FFF_8000;
+    // layers 0 and 1 (nodes 1 to 3 and 5 to 7), 6 (node 4), 7 (node 0), 8 (nodes 9 to 11),
+    // 9, 10, 13, 14 (nodes 12 to 15) and 15 (node 8)
+    station = '{7, 0, 0, 0, 6, 1, 1, 1, 7, 0, 0, 0, 1, 2, 5, 6};
+
+    // the templates of test_gather open every layer into 7 and 15; these add every layer into 6,
+    // layer 0 into 13 and layers 1, 7, 8, 9 and 10 into 14
+    for (int layer = 0; layer < 16; layer++) if (layer != 6) opened.push_back(16 * layer + 6);
+    opened.push_back(16 * 0 + 13);
+    opened.push_back(16 * 1 + 14);
+    opened.push_back(16 * 7 + 14);
+    opened.push_back(16 * 8 + 14);
+    opened.push_back(16 * 9 + 14);
+    opened.push_back(16 * 10 + 14);
+    ahb_write_check(CONTROL_ADDRESS, 32'h0, 1'b0, "stop for the gather order templates");
+    foreach (opened[index]) begin
+      for (int half = 0; half < 2; half++) begin
+        template_image[opened[index]][half] = pass_window;
+        template_known[opened[index]][half] = 1'b1;
+        batch_add(1'b1, template_address(opened[index], half), pass_window, "gather order templates");
+      end
+    end
+    batch_flush();
+
+    // P of feature 0 is the quality feature, h of feature 0 after layer 1 is q of feature 0, and
+    // the score passes it on
+    for (int part = 0; part < 16; part++) write_network_word(0, part / 8, 0, part % 8, 32'h0, "gather order network");
+    for (int part = 0; part < 4; part++) write_network_word(0, 0, 2, part, 32'h0, "gather order network");
+    set_weight(0, 0, 0, 3, 1, "gather order network");
+    batch_flush();
+    network_shift_a[0] = 32'h0000_0040;
+    network_shift_b[0] = 32'h0;
+    shift_a_image[0] = network_shift_a[0];
+    shift_b_image[0] = network_shift_b[0];
+    start_engine(0, "enable for the gather order rounds");
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] stubs[16];
+      logic [31:0] barrel[$];
+      logic [31:0] endcap[$];
+      node_t nodes[16];
+      logic [15:0] adjacency[16];
+      int group_cycles[4];
+      int dropped;
+      int score[16];
+      int pt[16];
+      int high;
+      int low;
+      expected_t entry;
+      string what;
+
+      // round 0 gives node 15 a positive sum and round 1 a negative one
+      high = (round == 0) ? 7 : 1;
+      low = (round == 0) ? 1 : 7;
+      set_weight(0, 2, 0, 0, (round == 0) ? 1 : -1, "gather order q weight");
+      batch_flush();
+
+      for (int node = 0; node < 16; node++) begin
+        stubs[node] = random_stub();
+        stubs[node][31:29] = 3'(station[node]);
+        stubs[node][2:0] = 3'(high);
+        if (node == 15) stubs[node][2:0] = 3'(low);
+        if (node == 1 || node == 2 || node == 3) stubs[node][2:0] = 3'(random_range(1, 7));
+        nodes[node] = node_of(stubs[node], node >= 8);
+        if (node < 8) barrel.push_back(stubs[node]);
+        else endcap.push_back(stubs[node]);
+      end
+      find_edges(nodes, adjacency, dropped);
+      run_network(0, nodes, adjacency, score, pt);
+
+      // the event must keep the shape that the test relies on
+      for (int group = 0; group < 4; group++) begin
+        group_cycles[group] = 0;
+        for (int node = 4 * group; node < 4 * group + 4; node++) begin
+          group_cycles[group] += ($countones(adjacency[node]) == 0) ? 1 : ($countones(adjacency[node]) + 1) / 2;
+        end
+      end
+      if (dropped != 0 || $countones(adjacency[14]) != 3 || adjacency[14][15:13] != 3'b000 || group_cycles[3] < 9 ||
+          group_cycles[3] >= group_cycles[0] || group_cycles[3] >= group_cycles[1] || group_cycles[3] >= group_cycles[2]) begin
+        fail($sformatf("gather order round %0d: event has group cycles %0d %0d %0d %0d, %0d in-edges into node 14",
+                       round, group_cycles[0], group_cycles[1], group_cycles[2], group_cycles[3],
+                       $countones(adjacency[14])));
+      end
+      for (int node = 0; node < 15; node++) begin
+        if (score[node] >= score[15]) fail($sformatf("gather order round %0d: node %0d scores %0d, node 15 %0d",
+                                                     round, node, score[node], score[15]));
+      end
+
+      what = $sformatf("gather order round %0d, group cycles %0d %0d %0d %0d, node 15 score %0d", round,
+                       group_cycles[0], group_cycles[1], group_cycles[2], group_cycles[3], score[15]);
+      beats_clear();
+      beats_words(0, {barrel, random_null()}, 1'b1);
+      beats_words(1, {endcap, random_null()}, 1'b1);
+      entry = network_entry(nodes, stubs, score, pt, what);
+      entry.last_stim = beats[0].size() - 1;
+      beat_expected.push_back(entry);
+      event_number++;
+      beats_play();
+      drain(LATENCY_LIMIT + 100);
+    end
+    check_counters(events_since_reset, 0, stub_drops, 0, "after the gather order rounds");
+  endtask
+
   task automatic test_streams();
     logic [31:0] status;
     logic [31:0] barrel[$];
@@ -2785,6 +2899,7 @@ module gnf_engine_tb;
       "random": begin
         play_cases('{"random_a", "random_b", "saturation"});
         test_gather();
+        test_gather_order();
       end
       "pairing": begin
         play_cases('{"pairing_missing_last", "pairing_skew", "pairing_reset_neighbour", "pairing_idle_after_reset"});
