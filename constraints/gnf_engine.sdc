@@ -76,9 +76,13 @@ set_output_delay {*}$fab_arrival -max [expr {0.4 * $fab_clk_period}] [get_ports 
 set_output_delay {*}$fab_arrival -min 0 [get_ports {scan_out[15]}]
 
 # scan_en and scan_mode are left free here, so that repair sees shift and
-# functional paths. The sign-off modes hold them by case analysis.
+# functional paths. The sign-off modes hold them by case analysis, so no mode
+# times them against the 998 ps period. They arrive at the clock edge here,
+# because with the 40% share of the other scan ports their paths to every
+# register dominated the flow's setup repair (run r08: 376 endpoints, where
+# sign-off's func mode had 6).
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_arrival -max [expr {0.4 * $core_clk_period}] $scan_controls
+set_input_delay {*}$core_arrival -max 0 $scan_controls
 set_input_delay {*}$core_arrival -min 0 $scan_controls
 
 # ahb bridge crossing

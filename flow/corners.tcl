@@ -72,3 +72,31 @@ proc report_corner_slacks {} {
     puts [join $lines \n]
     return $lines
 }
+
+# worst slew at the clock pins of registers and macros, over the loaded
+# corners, against a limit in ps
+proc report_clock_pin_slew {limit} {
+    set pins [concat [get_pins -quiet */CLK] [get_pins -quiet */clk]]
+    if {[llength $pins] == 0} {
+        fail "no clock pins found"
+    }
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew eq ""} {
+            continue
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $limit} {
+            incr over
+        }
+    }
+    set line [format "clock-pin slew: worst %.1f ps at %s, %d of %d pins over %.0f ps" $worst $worst_pin $over [llength $pins] $limit]
+    puts $line
+    return $line
+}

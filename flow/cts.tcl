@@ -61,6 +61,139 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# The builder leaves some leaf buffers of the gated trees far from their
+# registers (u_sequencer.event_clock: a leaf 25 um east of its 15 registers,
+# 71 ps of clock-pin slew at SS in run r08). Such a leaf is moved to the
+# middle of its registers and legalized with the repair below.
+set moved_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$leaf || [llength $xs] == 0} {
+        continue
+    }
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set high_y [tcl::mathfunc::max {*}$ys]
+    lassign [$inst getLocation] x y
+    set reach [expr {int(5.0 * $dbu)}]
+    if {$x >= $low_x - $reach && $x <= $high_x + $reach && $y >= $low_y - $reach && $y <= $high_y + $reach} {
+        continue
+    }
+    set centre_x [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set centre_y [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    $inst setLocation $centre_x $centre_y
+    lappend moved_leaves [format "%-56s %2d registers, moved %.1f um" [$inst getName] [llength $xs] \
+        [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]]
+}
+puts "leaf buffers moved to their registers: [llength $moved_leaves]"
+
+# A leaf whose registers are spread wide (the fab_clk registers along the
+# north edge, the sequencer's event registers) still has over 100 ps of
+# clock-pin slew at SS. Where a leaf's worst register is over 50 ps at SS,
+# its registers are split in halves along the longer side until each group
+# spans at most 30 um, and each group gets a buffer of its own at its middle.
+proc split_groups {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $::split_span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split_span [expr {int(30.0 * $dbu)}]
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set split_count 0
+set split_log {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set sinks {}
+    set leaf 1
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential]} {
+            set leaf 0
+            break
+        }
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {!$leaf || [llength $sinks] < 2 || $worst <= 50.0} {
+        continue
+    }
+    set groups [split_groups $sinks]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block $split_master "clock_split_$split_count"]
+        set net [odb::dbNet_create $block "clock_split_net_$split_count"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr split_count
+    }
+    lappend split_log [format "%-56s %2d registers in %d groups, %.1f ps at SS before" [$output getName] \
+        [llength $sinks] [llength $groups] $worst]
+}
+puts "leaf nets split: [llength $split_log], with $split_count buffers"
+
 proc clock_port_of {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -80,9 +213,11 @@ proc clock_port_of {net} {
     return {}
 }
 
-# Each SRAM clock pin gets a buffer of its own, driven from the net above
-# the nearest ungated leaf buffer, so that it sits at the leaf level without
-# loading a leaf net that was sized for its registers.
+# Each SRAM clock pin gets a buffer of its own, driven from the net two
+# levels above the nearest ungated leaf buffer. The macro then takes its
+# clock about one stage ahead of the registers: its 50 ps hold time on every
+# input is met with few hold buffers, and setup into and out of the macros
+# keeps over 300 ps at SS (run r08), which pays for the earlier edge.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -121,8 +256,13 @@ foreach inst $sram_clocks {
         fail "no leaf of the core_clk tree for [$inst getName]"
     }
     set upper [[$best findITerm A] getNet]
+    foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set upper [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
     set index [llength $sram_report]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "sram_clock_buffer_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upper
@@ -287,9 +427,15 @@ report_tns -min
 report_clock_skew -setup
 report_clock_skew -hold
 report_design_area
+set slew_line [report_clock_pin_slew 55.0]
 
 set report [open [file join $report_dir cts_balance.txt] w]
 puts $report [join $sram_report \n]
+puts $report ""
+puts $report [join $moved_leaves \n]
+puts $report ""
+puts $report [join $split_log \n]
+puts $report $slew_line
 puts $report ""
 puts $report [join $balance_log \n]
 close $report

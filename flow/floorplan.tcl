@@ -181,6 +181,14 @@ dict for {inst width} $channels {
         [$box xMin] [expr {[$box yMax] + $halo_dbu}]
 }
 
+# The 19 um gap between the weight macros carries both macros' corner pins
+# and the candidate data that pass east. With rows in it, run r08 put 1,188
+# hold buffers and 700 other cells there, and routed it with 6 markers. It
+# holds no rows, so that it is a routing channel only.
+set lower_box [$weight1 getBBox]
+set upper_box [$weight0 getBBox]
+clear_rows [expr {[$lower_box xMin] - int(8.0 * $dbu)}] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]
+
 # macro legality: inside the core, on the manufacturing grid, apart by the halo
 set grid [expr {int(round([$tech getManufacturingGrid]))}]
 if {$grid < 1} {

@@ -31,7 +31,6 @@ global_route -end_incremental -congestion_report_file [file join $report_dir con
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # Timing repair can remove buffers that the first pass of repair_design put
 # in, and the estimate reads routed slew low, so the design rules are
@@ -40,6 +39,15 @@ repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair_timing.rpt]
+
+# Hold comes last. In run r08 the second design repair split the nets of
+# three repaired SRAM inputs after hold repair and left them 15.6 ps short
+# at FF.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair_hold.rpt]
 check_placement -verbose
 
 # ASAP7 has no antenna rules, so the check must come out empty

@@ -254,6 +254,31 @@ for {set feature 0} {$feature < $features} {incr feature} {
     }
 }
 
+# The gather's source selects drive the 16:1 multiplexers of all 128
+# projection bits, which sit in the node file columns. Left to the placer
+# they went 59 um west of the node file, and their buffer trees set the
+# worst setup path of run r08. They sit at the middle of the node file, in
+# the free row between the h and P registers of node 0 in the third tier.
+set selects {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_edge_gather\.source([01])_q\[(\d)\]} [string map {\\ {}} [$inst getName]] -> source bit]} {
+        lappend selects [list $source $bit $inst]
+    }
+}
+if {[llength $selects] != 8} {
+    fail "found [llength $selects] gather source select flip-flops, expected 8"
+}
+set select_y [expr {[$core yMax] - (2 * $tier_rows + 2) * $row_height}]
+set select_x [expr {$node_west + ($tier_columns / 2) * $node_pitch - 4 * ($flop_width + $site_width)}]
+foreach entry [lsort -index 1 -integer [lsort -index 0 -integer $selects]] {
+    lassign $entry source bit inst
+    if {[$inst getMaster] ne $scan_cell} {
+        fail "[$inst getName] is [[$inst getMaster] getName], not $scan_master"
+    }
+    lappend slots $inst $select_x $select_y "gather.select"
+    set select_x [expr {$select_x + $flop_width + $site_width}]
+}
+
 # every slot on a row segment and clear of the others
 set taken [dict create]
 foreach {inst x y group} $slots {

@@ -13,6 +13,7 @@ TOLERANCE_UM = 1.0
 COLUMNS = ["instance", "group", "x_um", "y_um", "orient"]
 LANE_BITS = 32 * (8 + 8 + 16 + 24)
 NODE_BITS = 16 * 8 * (8 + 8 + 12)
+SELECT_BITS = 8
 WORST_SHOWN = 10
 
 
@@ -50,9 +51,9 @@ for path in (database_path, table_path):
         fail(f"{path} is missing")
 
 slots = read_slots(table_path)
-if len(slots) != LANE_BITS + NODE_BITS:
-    fail(f"{table_path} has {len(slots)} slots, the slice plan {LANE_BITS + NODE_BITS} "
-         f"({LANE_BITS} lane and {NODE_BITS} node file register bits)")
+if len(slots) != LANE_BITS + NODE_BITS + SELECT_BITS:
+    fail(f"{table_path} has {len(slots)} slots, the slice plan {LANE_BITS + NODE_BITS + SELECT_BITS} "
+         f"({LANE_BITS} lane, {NODE_BITS} node file and {SELECT_BITS} gather select register bits)")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database_path)
