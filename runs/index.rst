@@ -97,5 +97,35 @@ placement.
      - 6 router markers, 2 shorts
      - 61.5% utilization
 
+   * - :doc:`r08_tree_and_paths`
+     - r08 database, read with ``flow/analysis.tcl``
+     - analysis only
+     - -32.3 (SS)
+     -
+     - -19.7 (FF)
+     -
+     -
+     -
+
+   * - :doc:`r09_views_readback`
+     - r08 database, views of dd54cee
+     - hand-off views and their read-back
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - :doc:`r10_closure_trial`
+     - ac286ac with the stage changes of c5bcd28 but the leaf split
+     - detailed route, converged; sign-off of slack, clocks, routing, DRC, LVS
+     - -18.9 (SS, sign-off)
+     - -79.7
+     - -0.3 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 15,407 (design area)
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
