@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: all synth floorplan scan slices pdn gpl place report image clean ci \
-	stitch cts cts_report grt route final_report gds views signoff
+	stitch cts cts_report grt congestion route eco final_report gds views signoff
 
 all: report image
 
@@ -131,17 +131,23 @@ grt: cts
 route: grt
 	$(STAGE) route \
 		--inputs $(COMMON) flow/route.tcl $(BUILD_DIR)/10_grt.odb \
-		--outputs $(BUILD_DIR)/11_route.odb $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+		--outputs $(BUILD_DIR)/11_route.odb \
 		-- $(OPENROAD) flow/route.tcl
 
-final_report: route
+eco: route
+	$(STAGE) eco \
+		--inputs $(COMMON) flow/corners.tcl flow/eco.tcl $(BUILD_DIR)/11_route.odb $(SDC_FILE) \
+		--outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+		-- sh -c 'ECO_STEP=parasitics $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco.tcl'
+
+final_report: eco
 	$(STAGE) final_report \
 		--inputs $(COMMON) flow/corners.tcl flow/timing_report.tcl $(BUILD_DIR)/final.odb $(SDC_FILE) \
 		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/final_timing_$(corner).txt) \
 		-- sh -c 'for corner in SS TT FF; do \
 		REPORT_STAGE=final REPORT_CORNER=$$corner $(OPENROAD) flow/timing_report.tcl || exit 1; done'
 
-gds: route
+gds: eco
 	$(STAGE) gds \
 		--inputs scripts/stream_gds.py scripts/routed_image.py $(BUILD_DIR)/final.def \
 		--outputs $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/routed.png \
@@ -149,20 +155,32 @@ gds: route
 		$(PYTHON_EXE) scripts/routed_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/routed.png'
 
 # hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF, SDC
-views: final_report
+views: eco final_report
 	$(STAGE) views \
-		--inputs $(COMMON) flow/corners.tcl flow/views.tcl $(BUILD_DIR)/final.odb constraints/func.sdc \
+		--inputs $(COMMON) flow/corners.tcl flow/views.tcl $(BUILD_DIR)/final.odb \
+		constraints/gnf_engine.sdc constraints/func.sdc constraints/shift.sdc \
 		$(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
 		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/views/gnf_engine_$(corner).lib) $(BUILD_DIR)/views/gnf_engine.lef \
+		$(foreach mode,func shift,$(BUILD_DIR)/views/gnf_engine_$(mode).sdc) \
 		-- sh -c 'for corner in SS TT FF; do \
 		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
 
 # The whole sign-off: every stage from synthesis to GDS, the sign-off
 # command, and the project's own checks. Each failure not listed in
 # signoff/pending makes the target fail, after all of them have run.
-signoff: gds final_report cts_report
+signoff: gds final_report cts_report congestion
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/gnf_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/gnf_engine || status=1; \
 	$(PYTHON) scripts/own_checks.py --build $(BUILD_DIR) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# guide demand per global-routing cell, over the die and between the weight macros
+congestion: grt
+	$(STAGE) congestion \
+		--inputs $(COMMON) flow/congestion.tcl scripts/congestion_image.py $(BUILD_DIR)/10_grt.odb \
+		--outputs $(BUILD_DIR)/reports/congestion.txt $(BUILD_DIR)/reports/congestion_die.png $(BUILD_DIR)/reports/congestion_weights.png \
+		-- sh -c 'CONGESTION_ODB=$(BUILD_DIR)/10_grt.odb CONGESTION_TSV=$(BUILD_DIR)/reports/congestion.tsv $(OPENROAD) flow/congestion.tcl && \
+		$(PYTHON) scripts/congestion_image.py $(BUILD_DIR)/reports/congestion.tsv $(BUILD_DIR)/reports/congestion_die.png > $(BUILD_DIR)/reports/congestion.txt && \
+		$(PYTHON) scripts/congestion_image.py $(BUILD_DIR)/reports/congestion.tsv $(BUILD_DIR)/reports/congestion_weights.png \
+		--window 150 35 229.5 80 --scale 8 >> $(BUILD_DIR)/reports/congestion.txt'

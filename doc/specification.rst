@@ -593,7 +593,10 @@ north edge.
 * The weight macros are stacked at the east end of the lane array, pins facing
   west, each beside the cluster of its four output features.
 * Candidate registers and pins are at the east edge. Candidate data pass the
-  channel between the weight macros.
+  channel between the weight macros, which holds no rows, so that it carries
+  wires only.
+* The edge gather's two source selects sit in the middle of the node file,
+  since each drives the 16:1 multiplexers of every projection bit.
 
 Every SRAM macro is placed so that the centre of each of its M4 pins lies on
 an M4 track (a multiple of 48 nm from the macro origin), since the pins occupy

@@ -19,22 +19,13 @@ detailed_route \
 if {![design_is_routed]} {
     fail "nets are left unrouted"
 }
-# kept before fill, so that a later step never costs the routing
-save_database 11_route.odb
 
 set antenna_violations [check_antennas -report_file [file join $report_dir route_antennas.txt]]
 if {$antenna_violations} {
     fail "$antenna_violations antenna violations after detailed route"
 }
 
-# Every gap in every row gets a filler cell, of both threshold flavours, so
-# that each gap can take the implant of its neighbours. Decap cells stay out,
-# since cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
-# router markers left in the final report
+# router markers left, repaired by the ECO stage if any
 set markers 0
 set drc_file [file join $report_dir route_drc.rpt]
 if {[file exists $drc_file]} {
@@ -54,6 +45,4 @@ close $report
 puts [exec cat [file join $report_dir route.txt]]
 report_design_area
 
-save_database final.odb
-write_def [file join $build_dir final.def]
-write_verilog [file join $build_dir final.v]
+save_database 11_route.odb
