@@ -285,88 +285,42 @@ if {[llength $misses]} {
     }
 }
 
-# Guides are kept in the database, and the detailed router assigns tracks
-# to every net that has them, routed or not, which doubles the untouched
-# wiring. Only the nets to be routed keep their guides.
-proc clear_routed_guides {} {
-    foreach net [$::block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        }
-    }
-}
-clear_routed_guides
-
-# A pin without an access point (DRT-1231) or a net that its guides leave
-# open stops the router, on nets the repair never touched. Their wires are
-# removed too and the route is run once more. With no guide left at all the
-# router stops (DRT-0626), so an ECO that changed nothing skips it.
+# A new cell can short to the wire of a net that the repair never touched,
+# and the router cannot move a wire that it did not lay: on the r10
+# database, rerouting only the changed nets left 15 M2 shorts after 8
+# iterations, and rerouting the nets at them left 17. Every signal wire is
+# therefore removed, and the whole block is routed again from its guides,
+# which global route kept for the untouched nets and renewed for the
+# changed ones.
 set drc_file [file join $report_dir eco_drc.rpt]
 set route_log [file join $build_dir logs eco_detailed_route.log]
 file mkdir [file dirname $route_log]
 file delete -force $drc_file
 if {![llength $changed_nets]} {
-    puts "eco: no net to reroute, detailed route skipped"
+    puts "eco: no net changed, detailed route skipped"
     set markers $input_markers
 } else {
-    # A new cell can short to the wire of a net that the repair never
-    # touched, and the router cannot move a wire that has no guide. After a
-    # first route of 8 iterations, every net at a marker is therefore
-    # unrouted, routed globally again and routed once more.
-    for {set attempt 1} {$attempt <= 2} {incr attempt} {
-        file delete -force $drc_file
-        set status [catch {
-            tee -file $route_log [list detailed_route \
-                -droute_end_iter 8 \
-                -output_drc $drc_file \
-                -verbose 1]
-        } message]
-        set retry {}
-        if {$status} {
-            set names {}
-            set channel [open $route_log]
-            while {[gets $channel line] >= 0} {
-                if {[regexp {Pin (\S+) does not have access point} $line -> pin]} {
-                    set iterm [$block findITerm $pin]
-                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                        lappend names [[$iterm getNet] getName]
-                    }
-                } elseif {[regexp {DRT-022[45]\] (\S+) \d+ pin not visited} $line -> name]} {
-                    lappend names $name
-                } elseif {[regexp {checkConnectivity break, net (\S+)} $line -> name]} {
-                    lappend names $name
-                }
-            }
-            close $channel
-            foreach name [lsort -unique $names] {
-                set net [$block findNet [string map {\\ {}} $name]]
-                if {$net ne "NULL"} {
-                    lappend retry $net
-                }
-            }
-            if {![llength $retry] || [llength $retry] > 500 || $attempt == 2} {
-                fail "detailed route stopped on [llength $retry] named nets: $message"
-            }
-            puts "eco: detailed route stopped ($message), [llength $retry] nets routed again"
-        } else {
-            if {![file exists $drc_file]} {
-                fail "the detailed router wrote no marker report"
-            }
-            set markers [marker_count $drc_file]
-            if {$markers == 0 || $attempt == 2} {
-                break
-            }
-            set retry [marker_nets $drc_file]
-            if {![llength $retry]} {
-                break
-            }
-            puts "eco: $markers router markers after attempt $attempt, [llength $retry] nets at them routed again"
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-        destroy_wires $retry
-        reroute_globally $retry
-        clear_routed_guides
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
     }
+    puts "eco: wires of $unrouted nets removed, routed again from their guides"
+    tee -file $route_log [list detailed_route \
+        -droute_end_iter 20 \
+        -output_drc $drc_file \
+        -verbose 1]
     puts "eco: detailed route at [elapsed]"
+    if {![file exists $drc_file]} {
+        fail "the detailed router wrote no marker report"
+    }
+    set markers [marker_count $drc_file]
 }
 
 if {![design_is_routed]} {
