@@ -127,5 +127,15 @@ placement.
      - 0 router markers, DRC and LVS clean
      - 15,407 (design area)
 
+   * - :doc:`r11_gather_slots`
+     - c5bcd28 with the gather datapath slotted (described in the record)
+     - global route; stopped in detailed route
+     - +2.0 (SS, flow constraints)
+     - 0
+     - 8.7 (FF)
+     - 0
+     -
+     -
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
