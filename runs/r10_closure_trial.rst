@@ -165,3 +165,40 @@ What this run left
   after the tree on this run's placement, against 109.4 ps here.
 * One hold endpoint at FF (-0.3 ps) and the setup miss are left for the ECO
   stage on the routed database.
+
+ECO stage on this database
+==========================
+
+The ECO stage was developed on this run's routed database (``11_route.odb``)
+in a scratch folder, at 8 threads.
+
+* A first form rerouted only the nets whose pins had changed (262 of them,
+  with a 10 ps hold margin that added 92 hold buffers). Its detailed route
+  stopped at 15 M2 shorts after 8 iterations, between new cells and wires
+  of untouched nets, whose guides it had cleared so that the router would
+  keep them. Rerouting the nets at those markers left 17. Both attempts were
+  stopped.
+* The stage of commit 2a8133d repairs with a 4 ps hold margin, then removes
+  every signal wire and routes the whole block again from the guides that
+  global route kept for the untouched nets and renewed for the changed ones.
+
+.. code-block:: text
+
+   before
+   SS      setup       -18.9        -79.7        9      36142
+   FF      hold         -0.3         -0.3        1      35063
+   after
+   SS      setup         6.6          0.0        0      36142
+   SS      hold         18.0          0.0        0      35063
+   FF      setup       270.1          0.0        0      36142
+   FF      hold          4.7          0.0        0      35063
+   cells added 1, resized 13, removed 0; 1 moved by legalization, at most 0.270 um
+   router markers left: 0
+   run time: 2268 s
+
+Sign-off (``signoff run --only slack,clocks,routing,lvs,drc``) on the result,
+streamed to GDS, agreed: setup +6.6 ps and hold +2.9 ps worst over modes and
+corners, routing, DRC and LVS clean (only the stale r08 rows of
+``signoff/pending`` failed, for having nothing under them), and the
+clock-pin slew still 105.3 ps at TT on 30 pins, since this database predates
+the leaf split.
