@@ -561,6 +561,61 @@ branches. Chain 15 holds the ``fab_clk`` flip-flops and chains 0 to 14 the
 ``core_clk`` ones. In ``scan_mode`` the reset synchronizers are bypassed, so
 each domain's reset comes straight from its pin.
 
+Clock tree
+----------
+
+The ``core_clk`` tree drives 11,257 registers, the six SRAM clock pins and
+101 clock gates from the north edge over a core of 225 x 113 um. With buffers
+at most 40 um apart and leaf clusters of at most 16 registers and 25 um, the
+farthest register is 7 to 12 stages from the pin, and the insertion at SS is
+about a third of the 998 ps period. Insertion costs a flat block nothing by
+itself. What it costs is the 5% derate on the part of the tree that launch and
+capture do not share, which run r08 measured at 13.7 ps on its worst path,
+against the 30 ps setup uncertainty that covers jitter and margin.
+
+Skew within the block is budgeted only where it meets a limit:
+
+* At the ports, every register on a port path must lie within 5% of the
+  period (49.9 ps) of the mean arrival, since the port budgets count from that
+  mean.
+* Internally, skew is left to timing repair. Run r08 showed that the tree's
+  own skew helped its worst setup paths slightly and that derates, not skew,
+  set the hold repair.
+* The SRAM clock pins are driven one tree level above the registers'
+  leaves, so each macro takes its clock ahead of the registers that feed it.
+  This meets the macros' 50 ps hold time with few hold buffers and costs
+  setup into the macros, which has over 300 ps at SS.
+
+The clock-pin slew limit is 60 ps at TT. The tree stage aims at 55 ps at SS
+on its placement estimate and splits any leaf whose worst register exceeds
+50 ps into groups of at most 30 um. Routed slews read up to 10 ps above that
+estimate, so the margin at TT is small (run r12: 58.3 ps), and the split
+threshold is the setting that buys more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r12
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` mean insertion
+     - 344.7 ps
+     - 256.2 ps
+     - 207.0 ps
+   * - skew
+     - 93.6 ps
+     -
+     -
+   * - port skew
+     - 42.3 ps (limit 49.9 ps)
+     -
+     -
+   * - worst register clock-pin slew
+     -
+     - 58.3 ps (limit 60 ps)
+     -
+
 Floorplan
 =========
 

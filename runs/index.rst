@@ -137,5 +137,15 @@ placement.
      -
      -
 
+   * - :doc:`r12_closing_attempt`
+     - 2a8133d, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - make signoff: ECO, GDS, views, sign-off run, own checks
+     - -5.2 (SS, sign-off)
+     - -8.3
+     - 4.1 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 60.8% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
