@@ -166,3 +166,6 @@ detailed route ran without the stall and the markers of r08.
 
 Not checked here: the views' read-back (run r09 read the r08 views), and
 ``lock``, which the clone outside the project's own folder cannot compare.
+
+With the two rows now in ``signoff/pending``, ``signoff run --only
+slack,electrical`` on the r12 database reports both groups OPEN.
