@@ -138,7 +138,8 @@ eco: route
 	$(STAGE) eco \
 		--inputs $(COMMON) flow/corners.tcl flow/eco.tcl $(BUILD_DIR)/11_route.odb $(SDC_FILE) \
 		--outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
-		-- sh -c 'ECO_STEP=parasitics $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco.tcl'
+		-- sh -c 'ECO_STEP=parasitics $(OPENROAD) flow/eco.tcl && \
+		ECO_ROUND=1 $(OPENROAD) flow/eco.tcl && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl'
 
 final_report: eco
 	$(STAGE) final_report \

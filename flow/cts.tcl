@@ -61,37 +61,44 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# The register sinks of a clock buffer whose output drives registers only,
+# each as {iterm x y}, or nothing for any other buffer. The builder's dummy
+# loads do not count. With gates_are_sinks 0, a buffer that drives a clock
+# gate is no leaf.
+proc leaf_sinks {inst gates_are_sinks} {
+    if {![string match clkbuf* [$inst getName]]} {
+        return {}
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || (!$gates_are_sinks && [string match ICG* [$master getName]])} {
+            return {}
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+
 # The builder leaves some leaf buffers of the gated trees far from their
 # registers (u_sequencer.event_clock: a leaf 25 um east of its 15 registers,
 # 71 ps of clock-pin slew at SS in run r08). Such a leaf is moved to the
 # middle of its registers and legalized with the repair below.
 set moved_leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    set sinks [leaf_sinks $inst 0]
+    if {![llength $sinks]} {
         continue
     }
-    set output [[$inst findITerm Y] getNet]
     set xs {}
     set ys {}
-    set leaf 1
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        if {[string match clkload* [[$iterm getInst] getName]]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] || [string match ICG* [$master getName]]} {
-            set leaf 0
-            break
-        }
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {!$leaf || [llength $xs] == 0} {
-        continue
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
     }
     set low_x [tcl::mathfunc::min {*}$xs]
     set high_x [tcl::mathfunc::max {*}$xs]
@@ -112,9 +119,12 @@ puts "leaf buffers moved to their registers: [llength $moved_leaves]"
 
 # A leaf whose registers are spread wide (the fab_clk registers along the
 # north edge, the sequencer's event registers) still has over 100 ps of
-# clock-pin slew at SS. Where a leaf's worst register is over 50 ps at SS,
+# clock-pin slew at SS. Where a leaf's worst register is over 40 ps at SS,
 # its registers are split in halves along the longer side until each group
 # spans at most 30 um, and each group gets a buffer of its own at its middle.
+# The threshold was 50 ps in run r12, whose worst routed clock pin, 58.3 ps
+# at TT against the limit of 60, sat on a leaf that the placement estimate
+# put under 50 ps at SS.
 proc split_groups {sinks} {
     set xs {}
     set ys {}
@@ -135,35 +145,23 @@ proc split_groups {sinks} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set split_span [expr {int(30.0 * $dbu)}]
+set split_threshold 40.0
 set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set split_count 0
 set split_log {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    set sinks [leaf_sinks $inst 1]
+    if {[llength $sinks] < 2} {
         continue
     }
     set output [[$inst findITerm Y] getNet]
-    set sinks {}
-    set leaf 1
     set worst 0.0
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        if {[string match clkload* [[$iterm getInst] getName]]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {![$master isSequential]} {
-            set leaf 0
-            break
-        }
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
         set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
         set worst [expr {max($worst, $slew)}]
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
     }
-    if {!$leaf || [llength $sinks] < 2 || $worst <= 50.0} {
+    if {$worst <= $split_threshold} {
         continue
     }
     set groups [split_groups $sinks]

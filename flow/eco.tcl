@@ -6,13 +6,35 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start_time}] s"
 }
 
-open_corners [file join $build_dir 11_route.odb]
+# The stage runs in two rounds, each in a session of its own. Round 1
+# repairs the routed database and routes it again; round 2 repairs what the
+# extraction after that route still finds, or passes the database on
+# unchanged. In run r12 one round ended 5.2 ps short at SS, and a signal
+# net at 299 ps of slew before the reroute read 325.5 ps after it.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $round {
+    1 {
+        set input_odb [file join $build_dir 11_route.odb]
+        set input_spef [file join $build_dir eco_routed.spef]
+        set output eco1
+    }
+    2 {
+        set input_odb [file join $build_dir eco1.odb]
+        set input_spef [file join $build_dir eco1.spef]
+        set output final
+    }
+    default {
+        fail "ECO_ROUND must be 1 or 2, not $round"
+    }
+}
+
+open_corners $input_odb
 set ::clock_tree_built 1
 read_constraints
 
 set block [ord::get_db_block]
 if {![design_is_routed]} {
-    fail "11_route.odb has unrouted nets"
+    fail "[file tail $input_odb] has unrouted nets"
 }
 
 # One rule set serves every corner, so one extraction is read back into
@@ -32,18 +54,25 @@ proc extract_corners {name} {
 # After extract_parasitics the detailed router reads the untouched wiring
 # as over a million violations, and reroutes the whole block. The routed
 # database is therefore extracted in a session of its own, run first with
-# ECO_STEP=parasitics.
-set routed_spef [file join $build_dir eco_routed.spef]
+# ECO_STEP=parasitics. Round 2 reads the extraction that ended round 1.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "parasitics"} {
+    if {$round != 1} {
+        fail "ECO_STEP=parasitics belongs to round 1"
+    }
     extract_parasitics -ext_model_file $rules
-    write_spef $routed_spef
+    write_spef $input_spef
     exit
 }
-if {![file exists $routed_spef] || [file mtime $routed_spef] < [file mtime [file join $build_dir 11_route.odb]]} {
-    fail "$routed_spef is missing or older than 11_route.odb, run with ECO_STEP=parasitics first"
+if {![file exists $input_spef] || [file mtime $input_spef] < [file mtime $input_odb]} {
+    fail "$input_spef is missing or older than [file tail $input_odb]"
 }
 foreach corner $::loaded_corners {
-    read_spef -corner $corner $routed_spef
+    read_spef -corner $corner $input_spef
+}
+
+# signal pins over their slew limit, over the loaded corners
+proc slew_violations {} {
+    return [sta::max_slew_violation_count]
 }
 
 # signal nets named in a router marker report
@@ -148,8 +177,64 @@ proc reroute_globally {nets} {
     global_route -end_incremental -allow_congestion
 }
 
-puts "before the ECO"
+puts "round $round, before repair"
 set slacks_before [report_corner_slacks]
+set slews_before [slew_violations]
+set slew_line_before "slew violations ([join $::loaded_corners /]): $slews_before"
+puts $slew_line_before
+set failing 0
+foreach line [lrange $slacks_before 1 end] {
+    if {[lindex $line 2] < 0} {
+        set failing 1
+    }
+}
+if {$slews_before > 0} {
+    set failing 1
+}
+
+proc write_outputs {} {
+    global output build_dir
+    save_database $output.odb
+    if {$output eq "final"} {
+        write_def [file join $build_dir final.def]
+        write_verilog [file join $build_dir final.v]
+    }
+}
+
+proc write_report {lines} {
+    global report_dir round
+    set report [open [file join $report_dir eco_$round.txt] w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+    # eco.txt holds both rounds
+    if {$round == 2} {
+        set text ""
+        foreach part {1 2} {
+            set channel [open [file join $report_dir eco_$part.txt]]
+            append text "round $part\n" [read $channel] "\n"
+            close $channel
+        }
+        set channel [open [file join $report_dir eco.txt] w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+}
+
+# Round 2 changes nothing where round 1 left no miss.
+if {$round == 2 && !$failing} {
+    write_outputs
+    file copy -force $input_spef [file join $build_dir eco_final.spef]
+    write_report [list "ECO round 2 on eco1.odb, parasitics of round 1" "" \
+        {*}$slacks_before $slew_line_before "" \
+        "no setup, hold or slew miss after round 1: the database is passed on unchanged" \
+        "run time: [elapsed]"]
+    exit
+}
+if {$round == 2} {
+    # round 1 filled every gap in every row
+    remove_fillers
+}
 
 # every cell with its master, place and nets, to find what repair touches
 set cells_before [dict create]
@@ -164,13 +249,19 @@ foreach inst [$block getInsts] {
 
 # Repair on a routed database reroutes each changed net globally to
 # estimate it, so the global router is started first and watches every
-# change. Cloned gates and split loads are left out, because their new nets
-# got routes that missed their pins (RSZ-0074).
+# change. Cloned gates are left out, because their new nets got routes that
+# missed their pins (RSZ-0074).
+# The margins cover what the whole-block route below takes back: in run
+# r12 a repair to +5 ps at SS read -5.2 ps after it, and a net repaired at
+# global route to under 240 ps of slew read 299 ps routed and 325.5 ps
+# after the reroute. The design rules are therefore repaired first, with a
+# margin, on the extracted wires.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_buffering
+repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 puts "eco: repaired at [elapsed]"
 
 # Unchanged cells are locked while the new and resized ones are
@@ -256,7 +347,7 @@ puts $cell_line
 
 # The input's own router markers are routed again from their guides.
 set input_markers 0
-set marker_file [file join $report_dir eco_input_drc.rpt]
+set marker_file [file join $report_dir eco_${round}_input_drc.rpt]
 foreach category [$block getMarkerCategories] {
     if {[$category getName] eq "DRC"} {
         $category writeTR $marker_file
@@ -292,8 +383,8 @@ if {[llength $misses]} {
 # therefore removed, and the whole block is routed again from its guides,
 # which global route kept for the untouched nets and renewed for the
 # changed ones.
-set drc_file [file join $report_dir eco_drc.rpt]
-set route_log [file join $build_dir logs eco_detailed_route.log]
+set drc_file [file join $report_dir eco_${round}_drc.rpt]
+set route_log [file join $build_dir logs eco_${round}_detailed_route.log]
 file mkdir [file dirname $route_log]
 file delete -force $drc_file
 if {![llength $changed_nets]} {
@@ -339,7 +430,7 @@ if {$markers} {
     append marker_line ", on nets [lrange $names 0 19]"
     puts "eco: $marker_line"
 }
-set antenna_violations [check_antennas -report_file [file join $report_dir eco_antennas.txt]]
+set antenna_violations [check_antennas -report_file [file join $report_dir eco_${round}_antennas.txt]]
 if {$antenna_violations} {
     fail "$antenna_violations antenna violations after the ECO"
 }
@@ -351,26 +442,18 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-# The final database is written ahead of the extraction, for the reason
-# above.
-save_database final.odb
-write_def [file join $build_dir final.def]
-write_verilog [file join $build_dir final.v]
+# The database is written ahead of the extraction, for the reason above.
+write_outputs
 
-extract_corners eco_final.spef
-puts "after the ECO"
+extract_corners [expr {$round == 1 ? "eco1.spef" : "eco_final.spef"}]
+puts "round $round, after"
 set slacks_after [report_corner_slacks]
+set slew_line_after "slew violations ([join $::loaded_corners /]): [slew_violations]"
 
-set lines [list "ECO on 11_route.odb, parasitics extracted with [file tail $rules]" ""]
-lappend lines "before" {*}$slacks_before "" "after" {*}$slacks_after ""
-set violations 0
-foreach line [lrange $slacks_before 1 end] {
-    if {[lindex $line 2] < 0} {
-        incr violations
-    }
-}
-if {!$violations} {
-    lappend lines "no setup or hold violation in the input"
+set lines [list "ECO round $round on [file tail $input_odb], parasitics extracted with [file tail $rules]" ""]
+lappend lines "before" {*}$slacks_before $slew_line_before "" "after" {*}$slacks_after $slew_line_after ""
+if {!$failing} {
+    lappend lines "no setup, hold or slew miss in the input"
 }
 lappend lines $cell_line \
     "nets rerouted: [llength $changed_nets]" \
@@ -378,8 +461,5 @@ lappend lines $cell_line \
     $marker_line \
     "antenna violations: $antenna_violations" \
     "run time: [elapsed]"
-set report [open [file join $report_dir eco.txt] w]
-puts $report [join $lines \n]
-close $report
-puts [join $lines \n]
+write_report $lines
 report_design_area
