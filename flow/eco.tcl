@@ -6,11 +6,12 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start_time}] s"
 }
 
-# The stage runs in two rounds, each in a session of its own. Round 1
-# repairs the routed database and routes it again; round 2 repairs what the
-# extraction after that route still finds, or passes the database on
-# unchanged. In run r12 one round ended 5.2 ps short at SS, and a signal
-# net at 299 ps of slew before the reroute read 325.5 ps after it.
+# The stage runs in two rounds, each in a session of its own. Each round
+# repairs and routes the whole block again only where its input has a
+# setup, hold, slew or capacitance miss, and passes the database on
+# unchanged otherwise, since every reroute moves the slack of the worst
+# paths by up to about 20 ps either way. In run r12 one round ended 5.2 ps
+# short at SS.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $round {
     1 {
@@ -70,9 +71,12 @@ foreach corner $::loaded_corners {
     read_spef -corner $corner $input_spef
 }
 
-# signal pins over their slew limit, over the loaded corners
+# signal pins over their slew or capacitance limit, over the loaded corners
 proc slew_violations {} {
     return [sta::max_slew_violation_count]
+}
+proc capacitance_violations {} {
+    return [sta::max_capacitance_violation_count]
 }
 
 # signal nets named in a router marker report
@@ -180,7 +184,8 @@ proc reroute_globally {nets} {
 puts "round $round, before repair"
 set slacks_before [report_corner_slacks]
 set slews_before [slew_violations]
-set slew_line_before "slew violations ([join $::loaded_corners /]): $slews_before"
+set caps_before [capacitance_violations]
+set slew_line_before "slew violations ([join $::loaded_corners /]): $slews_before, capacitance violations: $caps_before"
 puts $slew_line_before
 set failing 0
 foreach line [lrange $slacks_before 1 end] {
@@ -188,7 +193,7 @@ foreach line [lrange $slacks_before 1 end] {
         set failing 1
     }
 }
-if {$slews_before > 0} {
+if {$slews_before > 0 || $caps_before > 0} {
     set failing 1
 }
 
@@ -221,13 +226,42 @@ proc write_report {lines} {
     }
 }
 
-# Round 2 changes nothing where round 1 left no miss.
-if {$round == 2 && !$failing} {
+# Every gap in every row gets a filler cell, of both threshold flavours, so
+# that each gap can take the implant of its neighbours. Decap cells stay out,
+# since cells added after routing can break spacing to the wires.
+proc fill_rows {} {
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+    global_connect
+}
+
+# The input's own router markers are routed again from their guides.
+set input_markers 0
+set input_marker_nets {}
+set marker_file [file join $report_dir eco_${round}_input_drc.rpt]
+foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+        $category writeTR $marker_file
+        set input_markers [marker_count $marker_file]
+        set input_marker_nets [marker_nets $marker_file]
+    }
+}
+if {$input_markers > 0} {
+    set failing 1
+}
+
+# A round changes nothing where its input has no miss. The routed database
+# of round 1 has no fillers yet.
+if {!$failing} {
+    if {$round == 1} {
+        fill_rows
+    }
     write_outputs
-    file copy -force $input_spef [file join $build_dir eco_final.spef]
-    write_report [list "ECO round 2 on eco1.odb, parasitics of round 1" "" \
+    file copy -force $input_spef [file join $build_dir [expr {$round == 1 ? "eco1.spef" : "eco_final.spef"}]]
+    write_report [list "ECO round $round on [file tail $input_odb], parasitics of [file tail $input_spef]" "" \
         {*}$slacks_before $slew_line_before "" \
-        "no setup, hold or slew miss after round 1: the database is passed on unchanged" \
+        "router markers in the input: $input_markers" \
+        "no setup, hold, slew or capacitance miss and no router marker: the database is passed on unchanged" \
         "run time: [elapsed]"]
     exit
 }
@@ -251,15 +285,18 @@ foreach inst [$block getInsts] {
 # estimate it, so the global router is started first and watches every
 # change. Cloned gates are left out, because their new nets got routes that
 # missed their pins (RSZ-0074).
-# The margins cover what the whole-block route below takes back: in run
-# r12 a repair to +5 ps at SS read -5.2 ps after it, and a net repaired at
-# global route to under 240 ps of slew read 299 ps routed and 325.5 ps
-# after the reroute. The design rules are therefore repaired first, with a
-# margin, on the extracted wires.
+# The setup margin covers what the whole-block route below takes back: in
+# run r12 a repair to +5 ps at SS read -5.2 ps after it. The design rules
+# are repaired only where a slew or capacitance miss is left, since the
+# resizer estimates its new nets without their routes: on the r12 database
+# its 28 buffers on 23 nets left 10 slew misses after the reroute, and the
+# worst setup path, through one of them, went from -18.6 to -21.0 ps.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {$slews_before > 0 || $caps_before > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 puts "eco: repaired at [elapsed]"
@@ -345,16 +382,7 @@ set cell_line [format "cells added %d, resized %d, removed %d; %d moved by legal
     $added $resized $removed $moved [expr {$worst_move / double([$block getDbUnitsPerMicron])}]]
 puts $cell_line
 
-# The input's own router markers are routed again from their guides.
-set input_markers 0
-set marker_file [file join $report_dir eco_${round}_input_drc.rpt]
-foreach category [$block getMarkerCategories] {
-    if {[$category getName] eq "DRC"} {
-        $category writeTR $marker_file
-        set input_markers [marker_count $marker_file]
-        lappend changed_nets {*}[marker_nets $marker_file]
-    }
-}
+lappend changed_nets {*}$input_marker_nets
 set changed_nets [lsort -unique $changed_nets]
 puts "eco: [llength $changed_nets] nets to reroute, $input_markers router markers in the input"
 
@@ -435,12 +463,7 @@ if {$antenna_violations} {
     fail "$antenna_violations antenna violations after the ECO"
 }
 
-# Every gap in every row gets a filler cell, of both threshold flavours, so
-# that each gap can take the implant of its neighbours. Decap cells stay out,
-# since cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
+fill_rows
 
 # The database is written ahead of the extraction, for the reason above.
 write_outputs
@@ -448,13 +471,10 @@ write_outputs
 extract_corners [expr {$round == 1 ? "eco1.spef" : "eco_final.spef"}]
 puts "round $round, after"
 set slacks_after [report_corner_slacks]
-set slew_line_after "slew violations ([join $::loaded_corners /]): [slew_violations]"
+set slew_line_after "slew violations ([join $::loaded_corners /]): [slew_violations], capacitance violations: [capacitance_violations]"
 
 set lines [list "ECO round $round on [file tail $input_odb], parasitics extracted with [file tail $rules]" ""]
 lappend lines "before" {*}$slacks_before $slew_line_before "" "after" {*}$slacks_after $slew_line_after ""
-if {!$failing} {
-    lappend lines "no setup, hold or slew miss in the input"
-}
 lappend lines $cell_line \
     "nets rerouted: [llength $changed_nets]" \
     "router markers in the input: $input_markers" \

@@ -29,13 +29,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair_design.rpt]
 
+# Setup is repaired with a margin of 30 ps, since the routed and extracted
+# block reads about 20 ps worse than this estimate: run r12 repaired to
+# +1.1 ps here and read -18.6 ps at SS after detailed route.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 30
 
 # Timing repair can remove buffers that the first pass of repair_design put
 # in, and the estimate reads routed slew low, so the design rules are
-# repaired once more with a margin.
-repair_design -slew_margin 25 -cap_margin 10
+# repaired once more with a margin. At 25% (a 240 ps target) ten wide
+# high-fanout nets on M2 and M3 read up to 299 ps routed in run r12, about a
+# quarter over the target; 40% leaves that error inside the 320 ps limit.
+repair_design -slew_margin 40 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repair_timing.rpt]
