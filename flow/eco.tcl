@@ -404,43 +404,60 @@ if {[llength $misses]} {
     }
 }
 
-# A new cell can short to the wire of a net that the repair never touched,
-# and the router cannot move a wire that it did not lay: on the r10
-# database, rerouting only the changed nets left 15 M2 shorts after 8
-# iterations, and rerouting the nets at them left 17. Every signal wire is
-# therefore removed, and the whole block is routed again from its guides,
-# which global route kept for the untouched nets and renewed for the
-# changed ones.
-set drc_file [file join $report_dir eco_${round}_drc.rpt]
-set route_log [file join $build_dir logs eco_${round}_detailed_route.log]
-file mkdir [file dirname $route_log]
-file delete -force $drc_file
+# The changed nets are routed first, among the wires of all others, which
+# keeps the untouched paths as they were. A new cell can short to the wire of
+# a net that the repair never touched, and the router cannot move a wire that
+# it did not lay: on the r10 database, rerouting only the changed nets left
+# 15 M2 shorts after 8 iterations, and rerouting the nets at them left 17.
+# Where markers are left, every signal wire is removed and the whole block
+# is routed again from its guides, which global route kept for the
+# untouched nets and renewed for the changed ones. A whole-block route moves
+# the worst slack by up to about 20 ps either way (runs r12 and r13).
+proc route_detailed {name iterations} {
+    global report_dir build_dir round
+    set drc_file [file join $report_dir eco_${round}_${name}_drc.rpt]
+    set route_log [file join $build_dir logs eco_${round}_${name}_route.log]
+    file mkdir [file dirname $route_log]
+    file delete -force $drc_file
+    tee -file $route_log [list detailed_route \
+        -droute_end_iter $iterations \
+        -output_drc $drc_file \
+        -verbose 1]
+    puts "eco: detailed route of the $name at [elapsed]"
+    if {![file exists $drc_file]} {
+        fail "the detailed router wrote no marker report for the $name"
+    }
+    return $drc_file
+}
+
+set route_line "detailed route: none, no net changed"
 if {![llength $changed_nets]} {
     puts "eco: no net changed, detailed route skipped"
     set markers $input_markers
+    set drc_file ""
 } else {
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unrouted
-        }
-    }
-    puts "eco: wires of $unrouted nets removed, routed again from their guides"
-    tee -file $route_log [list detailed_route \
-        -droute_end_iter 20 \
-        -output_drc $drc_file \
-        -verbose 1]
-    puts "eco: detailed route at [elapsed]"
-    if {![file exists $drc_file]} {
-        fail "the detailed router wrote no marker report"
-    }
+    set drc_file [route_detailed changed_nets 10]
     set markers [marker_count $drc_file]
+    set route_line "detailed route: the changed nets, $markers markers left"
+    if {$markers} {
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr unrouted
+            }
+        }
+        puts "eco: $markers markers on the changed nets; wires of $unrouted nets removed, routed again from their guides"
+        set drc_file [route_detailed whole_block 20]
+        set markers [marker_count $drc_file]
+        append route_line "; then the whole block from its guides, $markers markers left"
+    }
 }
+puts "eco: $route_line"
 
 if {![design_is_routed]} {
     fail "nets are left unrouted after the ECO"
@@ -450,7 +467,7 @@ if {![design_is_routed]} {
 set marker_line "router markers left: $markers"
 if {$markers} {
     set names {}
-    if {[file exists $drc_file]} {
+    if {$drc_file ne "" && [file exists $drc_file]} {
         foreach net [marker_nets $drc_file] {
             lappend names [$net getName]
         }
@@ -477,6 +494,7 @@ set lines [list "ECO round $round on [file tail $input_odb], parasitics extracte
 lappend lines "before" {*}$slacks_before $slew_line_before "" "after" {*}$slacks_after $slew_line_after ""
 lappend lines $cell_line \
     "nets rerouted: [llength $changed_nets]" \
+    $route_line \
     "router markers in the input: $input_markers" \
     $marker_line \
     "antenna violations: $antenna_violations" \
