@@ -147,5 +147,15 @@ placement.
      - 0 router markers, DRC and LVS clean
      - 60.8% utilization
 
+   * - :doc:`r13_eco_trial`
+     - 2986512 (clean run, stopped in detailed route); ECO trial on r12's routed database
+     - global route; trial: one ECO round
+     - +1.8 (SS, route estimate); trial -18.6 to -21.0 (SS, extracted)
+     -
+     - 10.0 (FF, route estimate)
+     - 0
+     - trial: 0 router markers
+     -
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -138,6 +138,10 @@ what a full reroute moves, and the stage does not check after the reroute.
 Signal slew. The full reroute lengthened a few nets by enough to pass 320 ps
 (by 4.3 and 5.5 ps), and the ECO runs no design repair after it, while global
 route repaired slew with a 25 ps margin on estimated wires.
+(Corrected by run r13: the routed database held 10 slew misses before the
+ECO already, on wide high-fanout nets that routed mostly on M2 and M3 and
+read about a quarter over the global route's estimate; the reroute took them
+to 15.)
 
 Both go back to the ECO stage: the next pass repairs with a setup margin of
 about 20 ps and a design repair, and repeats repair and reroute once if the
