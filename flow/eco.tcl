@@ -257,7 +257,11 @@ if {!$failing} {
         fill_rows
     }
     write_outputs
-    file copy -force $input_spef [file join $build_dir [expr {$round == 1 ? "eco1.spef" : "eco_final.spef"}]]
+    # file copy keeps the source's date, and round 2 wants its SPEF no older
+    # than its database
+    set spef_copy [file join $build_dir [expr {$round == 1 ? "eco1.spef" : "eco_final.spef"}]]
+    file copy -force $input_spef $spef_copy
+    file mtime $spef_copy [clock seconds]
     write_report [list "ECO round $round on [file tail $input_odb], parasitics of [file tail $input_spef]" "" \
         {*}$slacks_before $slew_line_before "" \
         "router markers in the input: $input_markers" \
