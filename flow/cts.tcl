@@ -119,12 +119,14 @@ puts "leaf buffers moved to their registers: [llength $moved_leaves]"
 
 # A leaf whose registers are spread wide (the fab_clk registers along the
 # north edge, the sequencer's event registers) still has over 100 ps of
-# clock-pin slew at SS. Where a leaf's worst register is over 40 ps at SS,
+# clock-pin slew at SS. Where a leaf's worst register is over 50 ps at SS,
 # its registers are split in halves along the longer side until each group
 # spans at most 30 um, and each group gets a buffer of its own at its middle.
-# The threshold was 50 ps in run r12, whose worst routed clock pin, 58.3 ps
-# at TT against the limit of 60, sat on a leaf that the placement estimate
-# put under 50 ps at SS.
+# Each split adds a stage under its leaf, about 30 to 50 ps at SS. At a
+# threshold of 40 ps (run r14) 39 leaves were split, and a port register
+# behind one arrived 67.9 ps after the mean of the port registers, against
+# the port skew limit of 49.9 ps; at 50 ps (run r12) 8 leaves were split, port
+# skew was 42.3 ps and the worst routed clock pin 58.3 ps at TT (limit 60).
 proc split_groups {sinks} {
     set xs {}
     set ys {}
@@ -145,7 +147,7 @@ proc split_groups {sinks} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set split_span [expr {int(30.0 * $dbu)}]
-set split_threshold 40.0
+set split_threshold 50.0
 set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set split_count 0
 set split_log {}
