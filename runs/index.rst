@@ -157,5 +157,15 @@ placement.
      - trial: 0 router markers
      -
 
+   * - :doc:`r14_route_margins`
+     - a937c5c, clean checkout, ``make signoff SIGNOFF_ARGS=--record``; then cb4ef44 by hand in the same clone (preview)
+     - ECO round 2 (flow fault); preview: sign-off run and own checks
+     - +7.9 (SS, sign-off)
+     - 0
+     - 0.5 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean; port skew 67.9 ps over 49.9
+     - 61.3% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
