@@ -408,15 +408,15 @@ if {[llength $misses]} {
     }
 }
 
-# The changed nets are routed first, among the wires of all others, which
-# keeps the untouched paths as they were. A new cell can short to the wire of
-# a net that the repair never touched, and the router cannot move a wire that
-# it did not lay: on the r10 database, rerouting only the changed nets left
-# 15 M2 shorts after 8 iterations, and rerouting the nets at them left 17.
-# Where markers are left, every signal wire is removed and the whole block
-# is routed again from its guides, which global route kept for the
-# untouched nets and renewed for the changed ones. A whole-block route moves
-# the worst slack by up to about 20 ps either way (runs r12 and r13).
+# Every signal wire is removed, and the whole block is routed again from its
+# guides, which global route kept for the untouched nets and renewed for the
+# changed ones. Two narrower routes failed: on the r10 database, rerouting
+# only the changed nets left 15 M2 shorts after 8 iterations against wires
+# the router had not laid, and in run r18 the same route of 18 changed nets
+# stopped with DRT-1231 on the scan enable pin of an untouched register next
+# to a new hold buffer. A whole-block route moves the worst slack by up to
+# about 20 ps either way (runs r12 and r13), which the repair's setup margin
+# covers.
 proc route_detailed {name iterations} {
     global report_dir build_dir round
     set drc_file [file join $report_dir eco_${round}_${name}_drc.rpt]
@@ -440,26 +440,21 @@ if {![llength $changed_nets]} {
     set markers $input_markers
     set drc_file ""
 } else {
-    set drc_file [route_detailed changed_nets 10]
-    set markers [marker_count $drc_file]
-    set route_line "detailed route: the changed nets, $markers markers left"
-    if {$markers} {
-        set unrouted 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr unrouted
-            }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-        puts "eco: $markers markers on the changed nets; wires of $unrouted nets removed, routed again from their guides"
-        set drc_file [route_detailed whole_block 20]
-        set markers [marker_count $drc_file]
-        append route_line "; then the whole block from its guides, $markers markers left"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
     }
+    puts "eco: wires of $unrouted nets removed, routed again from their guides"
+    set drc_file [route_detailed whole_block 20]
+    set markers [marker_count $drc_file]
+    set route_line "detailed route: the whole block from its guides, $markers markers left"
 }
 puts "eco: $route_line"
 
