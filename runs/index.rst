@@ -167,5 +167,15 @@ placement.
      - 0 router markers, DRC and LVS clean; port skew 67.9 ps over 49.9
      - 61.3% utilization
 
+   * - :doc:`r18_leaf_threshold_back`
+     - 237cc41, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - ECO round 1 (DRT-1231 in the route of the changed nets)
+     - -0.2 (SS, routed and extracted)
+     - -0.2
+     - 4.6 (FF)
+     - 0
+     - 0 router markers after detailed route
+     -
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
