@@ -1,6 +1,6 @@
-==================================================
+========================================================
 r18: leaf split back at 50 ps, ECO stopped on DRT-1231
-==================================================
+========================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 237cc41
 with an empty build folder, at 8 threads: r14's flow with the pending rows
