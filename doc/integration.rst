@@ -49,38 +49,38 @@ typical-only fakeram7 views, so they are estimates.
      - 229.500 x 114.750 um (frozen at the RTL freeze)
      - specification
    * - power on the workload at SS
-     - 42.7 mW, of which 32.0 mW are the fixed SRAM figures
-     - r08
+     - 42.6 mW, of which 32.0 mW are the fixed SRAM figures
+     - r19
    * - supply current at SS, 0.63 V
      - 68 mA an engine, 0.95 A for fourteen
-     - from the r08 power
+     - from the r19 power
    * - block's own static IR drop
-     - 1.87% (11.8 mV), with every M9 pin shape of a rail as a source
-     - r08
+     - 1.87% (11.8 mV) on VDD, 1.77% (11.1 mV) on VSS, with every M9 pin shape of a rail as a source
+     - r19
    * - ``core_clk`` insertion, SS
-     - 259.6 to 360.5 ps
-     - r09 read-back of the r08 views
+     - 243.8 to 383.6 ps
+     - r19 read-back of the r19 views
    * - ``core_clk`` insertion, FF
-     - 166.2 to 234.3 ps
-     - r09 read-back of the r08 views
+     - 152.5 to 230.5 ps
+     - r19 read-back of the r19 views
    * - ``fab_clk`` insertion, SS
-     - 111.1 to 138.4 ps
-     - r09 read-back of the r08 views
+     - 103.1 to 160.2 ps
+     - r19 read-back of the r19 views
    * - ``fab_clk`` insertion, FF
-     - 71.7 to 101.2 ps
-     - r09 read-back of the r08 views
+     - 69.1 to 102.9 ps
+     - r19 read-back of the r19 views
    * - clock pin capacitance
-     - ``core_clk`` 18.67 fF at SS, 19.59 fF at FF; ``fab_clk`` 13.07 fF at SS, 13.98 fF at FF
-     - r09 read-back of the r08 views
+     - ``core_clk`` 18.56 fF at SS, 19.48 fF at FF; ``fab_clk`` 13.31 fF at SS, 14.22 fF at FF
+     - r19 read-back of the r19 views
    * - model against the routed database, outputs
-     - late clock to output up to 4.3 ps short (``ahb_hrdata`` at FF); early clock to output up to 20.6 ps late (``candidate*_data`` at SS)
-     - r09 read-back of the r08 views
-   * - open timing misses inside the block
-     - setup -32.3 ps at SS, hold -19.7 ps at FF, clock-pin slew 61.8 ps against 60 at TT
-     - r08
+     - late clock to output up to 3.7 ps short (``ahb_hresp`` at FF); early clock to output up to 20.5 ps late (``candidate*_data`` at SS)
+     - r19 read-back of the r19 views
+   * - timing inside the block
+     - signed off: setup +21.2 ps at SS, hold +6.1 ps at FF, clock-pin slew 59.9 ps against 60 at TT
+     - r19
    * - routing
-     - 6 router markers between the weight macros, 2 of them shorts
-     - r08
+     - 0 router markers, DRC and LVS clean
+     - r19
 
 Placement
 =========
@@ -217,7 +217,7 @@ The block has 16 scan chains of SDFHx1 flip-flops, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` both high. Chain 15 holds the ``fab_clk``
 flip-flops and shifts on ``fab_clk``, the others shift on ``core_clk``.
 SDFHx1 has only an inverted output, so a chain with an odd number of
-flip-flops returns its input inverted. The lengths below are those of run r08
+flip-flops returns its input inverted. The lengths below are those of run r19
 (``build/flow/reports/chains.txt``).
 
 .. list-table::
@@ -256,7 +256,8 @@ Read-back of the views
 layers and boxes, the supply straps, the outline and the obstructions) and the
 timing model with the routed database in OpenSTA at SS and FF (setup and hold
 of every input, clock to output of every output, insertion and clock pin
-capacitance). Run r09 records it on the r08 views.
+capacitance). Run r09 records it on the r08 views, and run r19 on its own
+views.
 
 .. code-block:: text
 
@@ -267,9 +268,10 @@ capacitance). Run r09 records it on the r08 views.
 What the chip must check
 ========================
 
-The views are taken from a block that is not signed off (see Figures), so the
-chip must time the block flat with ``gnf_engine.v`` and its SPEF at least once.
-Hold inside a block can read a few picoseconds worse in flat timing than alone.
+The views are taken from the signed-off block of run r19. The chip must
+still time the block flat with ``gnf_engine.v`` and its SPEF at least once,
+since hold inside a block can read a few picoseconds worse in flat timing
+than alone, and the block keeps 6.1 ps of hold at FF.
 
 * The model has one clock to output table for each output, which the timer
   reads for early and late arrival alike. Hold at the chip's receivers of the

@@ -589,31 +589,34 @@ Skew within the block is budgeted only where it meets a limit:
 The clock-pin slew limit is 60 ps at TT. The tree stage aims at 55 ps at SS
 on its placement estimate and splits any leaf whose worst register exceeds
 50 ps into groups of at most 30 um. Routed slews read up to 10 ps above that
-estimate, so the margin at TT is small (run r12: 58.3 ps), and the split
-threshold is the setting that buys more.
+estimate, so the margin at TT is small (run r19: 59.9 ps). A lower threshold
+buys more, but each split adds a stage under its leaf: at 40 ps (run r14) the
+worst clock pin read 51.5 ps at TT, and a port register behind a split
+arrived 67.9 ps after the mean of the port registers, over the 49.9 ps port
+skew limit. A split at the leaf's own level would keep both.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r12
+   * - Figure, run r19
      - SS
      - TT
      - FF
    * - ``core_clk`` mean insertion
-     - 344.7 ps
+     - 344.5 ps
      - 256.2 ps
-     - 207.0 ps
+     - 207.1 ps
    * - skew
-     - 93.6 ps
+     - 93.3 ps
      -
      -
    * - port skew
-     - 42.3 ps (limit 49.9 ps)
-     -
-     -
+     - 42.7 ps (limit 49.9 ps)
+     - 28.1 ps
+     - 19.5 ps
    * - worst register clock-pin slew
      -
-     - 58.3 ps (limit 60 ps)
+     - 59.9 ps (limit 60 ps)
      -
 
 Floorplan

@@ -177,5 +177,15 @@ placement.
      - 0 router markers after detailed route
      -
 
+   * - :doc:`r19_signoff_pass`
+     - d72919f, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - make signoff: ECO, GDS, views, sign-off run (SIGNOFF PASS), own checks
+     - +21.2 (SS, sign-off)
+     - 0
+     - 6.1 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 61.3% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
