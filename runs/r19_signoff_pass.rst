@@ -176,6 +176,43 @@ Margins and what they rest on
 * Hold at FF is +6.1 ps. Hold inside a block can read a few picoseconds worse
   in flat timing at the chip, which the integration notes say.
 
+Worst paths and congestion
+==========================
+
+From the final timing reports of the flow (``final_setup_paths_SS.txt``,
+``final_hold_paths_FF.txt``), which agree with sign-off's figures:
+
+.. code-block:: text
+
+   setup, SS, core_clk: u_node_file.group_q[1] -> u_node_file.slot_raw_q[33]          +21.2 ps
+   hold, FF:            u_stub_input_endcap.queue_word[17]
+                        -> u_node_builder.g_stream[1].buffer_write_data_q[17]          +6.1 ps
+
+Guide demand at global route (``congestion.txt``), over the die and between
+the weight macros:
+
+.. code-block:: text
+
+   window x 0.00 to 229.71 um, y 0.00 to 115.14 um, cells of 0.57 x 0.57 um
+   layer  cells used  over 90%  over 100%  worst demand/capacity
+   M2          61495     17359      13628                   2.44
+   M3          60018     11945       8504                   1.78
+   M4          54474      2444       1002                   1.68
+   M5          34326      1043        276                   1.78
+   M6          47548       982         84                   1.58
+   M7           5919        46          1                   1.05
+   window x 149.91 to 229.71 um, y 34.77 to 80.37 um, cells of 0.57 x 0.57 um
+   layer  cells used  over 90%  over 100%  worst demand/capacity
+   M2           7913      1422       1091                   2.22
+   M3           6494      1774       1218                   1.63
+   M4           7154       486        108                   1.68
+   M5           5154       455         80                   1.39
+   M6           7532       272         10                   1.32
+   M7           2008        14          0                   0.92
+
+.. image:: r19_congestion_weights.png
+   :alt: guide demand between the weight macros, r19
+
 Read-back of the views
 ======================
 
