@@ -2126,6 +2126,21 @@ module gnf_engine_tb;
     end
   endfunction
 
+  // one event of a barrel and an endcap stream whose candidates come from the network model
+  task automatic play_network_event(logic [31:0] barrel[$], logic [31:0] endcap[$], node_t nodes[16],
+                                    logic [31:0] stubs[16], int score[16], int pt[16], string what);
+    expected_t entry;
+    beats_clear();
+    beats_words(0, {barrel, random_null()}, 1'b1);
+    beats_words(1, {endcap, random_null()}, 1'b1);
+    entry = network_entry(nodes, stubs, score, pt, what);
+    entry.last_stim = beats[0].size() - 1;
+    beat_expected.push_back(entry);
+    event_number++;
+    beats_play();
+    drain(LATENCY_LIMIT + 100);
+  endtask
+
   // the three present nodes of highest score, ties to the lower index
   function automatic expected_t network_entry(node_t nodes[16], logic [31:0] stubs[16], int score[16], int pt[16],
                                               string origin);
@@ -2219,7 +2234,6 @@ module gnf_engine_tb;
       int pt_feature;
       int barrel_destination;
       int endcap_destination;
-      expected_t entry;
       string what;
       score_feature = (round < 8) ? round % 8 : (round / 2) % 8;
       pt_feature = (score_feature + 4) % 8;
@@ -2275,15 +2289,7 @@ module gnf_engine_tb;
                        round, score_feature, barrel_destination, 8 + endcap_destination, score[barrel_destination],
                        score[8 + endcap_destination], pt_feature);
       if (round == 0) start_engine(0, "enable for the gather rounds");
-      beats_clear();
-      beats_words(0, {barrel, random_null()}, 1'b1);
-      beats_words(1, {endcap, random_null()}, 1'b1);
-      entry = network_entry(nodes, stubs, score, pt, what);
-      entry.last_stim = beats[0].size() - 1;
-      beat_expected.push_back(entry);
-      event_number++;
-      beats_play();
-      drain(LATENCY_LIMIT + 100);
+      play_network_event(barrel, endcap, nodes, stubs, score, pt, what);
     end
     check_counters(events_since_reset, 0, stub_drops, 0, "after the gather rounds");
   endtask
@@ -2347,7 +2353,6 @@ module gnf_engine_tb;
       int pt[16];
       int high;
       int low;
-      expected_t entry;
       string what;
 
       // round 0 gives node 15 a positive sum and round 1 a negative one
@@ -2389,15 +2394,7 @@ module gnf_engine_tb;
 
       what = $sformatf("gather order round %0d, group cycles %0d %0d %0d %0d, node 15 score %0d", round,
                        group_cycles[0], group_cycles[1], group_cycles[2], group_cycles[3], score[15]);
-      beats_clear();
-      beats_words(0, {barrel, random_null()}, 1'b1);
-      beats_words(1, {endcap, random_null()}, 1'b1);
-      entry = network_entry(nodes, stubs, score, pt, what);
-      entry.last_stim = beats[0].size() - 1;
-      beat_expected.push_back(entry);
-      event_number++;
-      beats_play();
-      drain(LATENCY_LIMIT + 100);
+      play_network_event(barrel, endcap, nodes, stubs, score, pt, what);
     end
     check_counters(events_since_reset, 0, stub_drops, 0, "after the gather order rounds");
   endtask
