@@ -140,3 +140,65 @@ Known limits
 Queue overflow lies outside the link rules, so the reference model does not
 cover it and the bench checks it against its own model without the latency
 bound.
+
+Uncovered code
+==============
+
+The coverage check of run r19 leaves four lines and three branches uncovered:
+
+- ``edge_finder.sv``, the saturation of the edge-drop backlog at 255. No test
+  reaches it: it needs more than 255 dropped edges waiting to be counted,
+  while one event can drop at most 176 (240 directed pairs, 64 kept) and the
+  backlog drains by one a cycle. No test is planned; the branch is a guard.
+- ``pairing_unit.sv``, the saturation of the unpaired backlog of a stream at
+  3. No test reaches it: it needs two unpaired pulses of one stream (a drop
+  and an abort) in several cycles close together, while the backlog drains by
+  one a cycle. No test is planned; the branch is a guard.
+- ``reset_sync.sv``, the ``scan_mode`` branch of the reset output, which the
+  functional bench never takes. The scan flush of the routed netlist
+  (``check_scan.py``) runs with ``scan_mode`` high but holds both reset pins
+  high, so a reset from the pins in scan mode is not simulated anywhere.
+
+What was run and what was not
+=============================
+
+Run by the sign-off command in run r19 (commit d72919f), from the RTL, the
+synthesized netlist and the routed database:
+
+- the bench, ``test=workload``, ``latency``, ``random``, ``pairing``, ``ahb``
+  and ``resets``, and two more runs with other seeds and another ``fab_clk``
+  period and phase (4.0173 ns and 4.018 ns), in Verilator;
+- line and branch coverage and mutants, as above;
+- the same eight runs on the synthesized netlist and on the final netlist,
+  each from four initial register states (three seeds and all ones), with no
+  cell delays;
+- equivalence of the final netlist with the synthesized one (229 outputs,
+  11,352 registers, 764 macro inputs) and of the synthesized netlist with the
+  RTL, both with ``scan_en`` at 0. Three compare points of the second, bits of
+  ``u_edge_gather.group_cycles_q``, are not proved; they rest on 64 random
+  runs of 20,000 cycles with no difference;
+- structure, clock-domain crossings in ``func`` (mode ``shift`` only shifts
+  the chains and is not searched), timing in both modes at SS, TT and FF,
+  power on ``test=workload`` with activity from a run without cell delays,
+  static IR drop, DRC and LVS.
+
+Run by the project: the own checks listed above, each with its bad input;
+the read-back of the hand-off views (run records r09 and r19, which fails on
+31 output bits, as listed there); the model's unit tests.
+
+Not run:
+
+- No simulation with back-annotated delays. Timing rests on static analysis
+  alone, and glitch power is left out of the power figure.
+- No ATPG and no fault coverage figure for the scan chains. The chains are
+  flushed, and capture is not simulated.
+- The fakeram7 macros have typical views only. Their paths at SS and FF are
+  timed with the typical view under a derate, their power is the fixed figure
+  of the configuration, and every timing, power and IR figure that rests on
+  them is an estimate.
+- Nothing at the chip's level: flat timing of fourteen engines, the chip's
+  clock tree and grid, and electromigration. The integration notes list what
+  the chip must check.
+- The AHB-Lite protocol is checked by the bench's own transfers and checks,
+  not by an independent protocol checker, and HRDATA after a write is not
+  checked, since the interface description gives it no value.
