@@ -14,6 +14,11 @@ interface description, and the function in the specification.
 reads them back against the GDS and the routed database, and
 ``scripts/pin_table.py`` checks the pin order against the abstract.
 
+Release 1.0 is commit 4b4c84d. Its views are those of run r19, committed in
+``views/`` (the abstract and the SS and FF timing models); run r20 rebuilt
+them from a clean checkout of that commit byte for byte, with every figure
+below unchanged, and run r21 passed the release bars on r20's build.
+
 .. list-table::
    :header-rows: 1
 

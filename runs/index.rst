@@ -187,5 +187,25 @@ placement.
      - 0 router markers, DRC and LVS clean
      - 61.3% utilization
 
+   * - :doc:`r20_release_1_0`
+     - 4b4c84d, clean checkout, ``make signoff``
+     - make signoff: every stage, views, sign-off run (SIGNOFF PASS, lock and rebuild checks passed), own checks; every figure equal to r19's
+     - +21.2 (SS, sign-off)
+     - 0
+     - 6.1 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 61.3% utilization
+
+   * - r21, in :doc:`r20_release_1_0`
+     - 4b4c84d, r20's build
+     - ``signoff run --release``: SIGNOFF PASS under the release bars
+     - +21.2 (SS, sign-off)
+     - 0
+     - 6.1 (FF)
+     - 0
+     - DRC and LVS clean
+     - 61.3% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
