@@ -144,7 +144,7 @@ bound.
 Uncovered code
 ==============
 
-The coverage check of run r19 leaves four lines and three branches uncovered:
+The coverage check of runs r19 and r20 leaves four lines and three branches uncovered:
 
 - ``edge_finder.sv``, the saturation of the edge-drop backlog at 255. No test
   reaches it: it needs more than 255 dropped edges waiting to be counted,
@@ -162,8 +162,9 @@ The coverage check of run r19 leaves four lines and three branches uncovered:
 What was run and what was not
 =============================
 
-Run by the sign-off command in run r19 (commit d72919f), from the RTL, the
-synthesized netlist and the routed database:
+Run by the sign-off command in run r19 (commit d72919f), and again in runs
+r20 and r21 at the release commit 4b4c84d with the same results, from the
+RTL, the synthesized netlist and the routed database:
 
 - the bench, ``test=workload``, ``latency``, ``random``, ``pairing``, ``ahb``
   and ``resets``, and two more runs with other seeds and another ``fab_clk``
