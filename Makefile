@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: all synth floorplan scan slices pdn gpl place report image clean ci \
-	stitch cts cts_report grt congestion route eco final_report gds views signoff
+	stitch cts cts_report grt congestion route eco final_report gds views signoff clock_pins
 
 all: report image
 
@@ -155,21 +155,48 @@ gds: eco
 		-- sh -c '$(PYTHON_EXE) scripts/stream_gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(BUILD_DIR)/gds && \
 		$(PYTHON_EXE) scripts/routed_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/routed.png'
 
-# hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF, SDC
+# hand-off views: abstract LEF, late and early Liberty at each corner, netlist,
+# SPEF, SDC. The routed figures of the three corners are read side by side, at
+# four threads each.
+VIEW_ARRIVAL_THREADS := 4
 views: eco final_report
 	$(STAGE) views \
-		--inputs $(COMMON) flow/corners.tcl flow/views.tcl $(BUILD_DIR)/final.odb \
+		--inputs $(COMMON) flow/corners.tcl flow/views.tcl flow/view_arrivals.tcl flow/views_arrival.sdc \
+		scripts/bound_views.py $(BUILD_DIR)/final.odb \
 		constraints/gnf_engine.sdc constraints/func.sdc constraints/shift.sdc \
 		$(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
-		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/views/gnf_engine_$(corner).lib) $(BUILD_DIR)/views/gnf_engine.lef \
-		$(foreach mode,func shift,$(BUILD_DIR)/views/gnf_engine_$(mode).sdc) \
+		--outputs $(foreach corner,SS TT FF,$(foreach side,late early,$(BUILD_DIR)/views/gnf_engine_$(corner)_$(side).lib)) \
+		$(BUILD_DIR)/views/gnf_engine.lef $(foreach mode,func shift,$(BUILD_DIR)/views/gnf_engine_$(mode).sdc) \
 		-- sh -c 'for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done; \
+		pids=; for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner FLOW_THREADS=$(VIEW_ARRIVAL_THREADS) \
+		openroad -exit -no_init -threads $(VIEW_ARRIVAL_THREADS) flow/view_arrivals.tcl \
+		> $(BUILD_DIR)/views_arrivals_$$corner.log 2>&1 & pids="$$pids $$!"; done; \
+		status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+		for corner in SS TT FF; do tail -n 3 $(BUILD_DIR)/views_arrivals_$$corner.log; done; \
+		[ $$status = 0 ] || exit 1; \
+		for corner in SS TT FF; do \
+		$(PYTHON) scripts/bound_views.py --corner $$corner --model $(BUILD_DIR)/views_single_$$corner.lib \
+		--arrivals $(BUILD_DIR)/views_arrivals_$$corner.tsv \
+		--late $(BUILD_DIR)/views/gnf_engine_$${corner}_late.lib \
+		--early $(BUILD_DIR)/views/gnf_engine_$${corner}_early.lib || exit 1; done'
+
+# slew at every pin of the clock trees, at each corner, by kind of pin
+clock_pins: eco final_report
+	$(STAGE) clock_pins \
+		--inputs $(COMMON) flow/corners.tcl flow/clock_pins.tcl scripts/clock_pins.py $(BUILD_DIR)/final.odb \
+		constraints/gnf_engine.sdc constraints/func.sdc $(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
+		--outputs $(BUILD_DIR)/reports/clock_pins.tsv $(BUILD_DIR)/reports/clock_pins.txt \
+		-- sh -c 'for corner in SS TT FF; do \
+		REPORT_CORNER=$$corner $(OPENROAD) flow/clock_pins.tcl || exit 1; done && \
+		$(PYTHON) scripts/clock_pins.py --reports $(BUILD_DIR)/reports --table $(BUILD_DIR)/reports/clock_pins.tsv \
+		> $(BUILD_DIR)/reports/clock_pins.txt && cat $(BUILD_DIR)/reports/clock_pins.txt'
 
 # The whole sign-off: every stage from synthesis to GDS, the sign-off
 # command, and the project's own checks. Each failure not listed in
 # signoff/pending makes the target fail, after all of them have run.
-signoff: gds final_report cts_report congestion
+signoff: gds final_report cts_report congestion clock_pins
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/gnf_engine.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/gnf_engine || status=1; \

@@ -41,6 +41,10 @@ def main():
         ("check_slvt", [sys.executable, "scripts/check_slvt.py", str(build / "final.odb")]),
         ("check_xprop", ["bash", "scripts/check_xprop.sh", "--build", "build/xprop"]),
         ("check_scan", scan_command(scan_scripts, build) if scan_scripts else None),
+        # the hand-off views against the GDS and the routed database they came from
+        ("check_views", [sys.executable, "scripts/readback_views.py", "--views", str(build / "views"),
+                         "--gds", str(build / "final.gds"), "--odb", str(build / "final.odb"), "--spef", str(build),
+                         "--build", "build/readback", "--threads", "8"]),
     ]
 
     pending = pending_keys()

@@ -18,18 +18,29 @@ except ImportError:
 PROJECT = Path(__file__).resolve().parent.parent
 DIE_UM = (229.5, 114.75)
 CLOCKS = {"core_clk": 998.0, "fab_clk": 4000.0}
-LOAD_FF = 4.0
+# External loads on the outputs, in fF, each between two load points of the
+# models' tables (flow/view_arrivals.tcl), so that the interpolation is read.
+LOADS_FF = (4.0, 25.0, 50.0)
+CORNERS = ("SS", "TT", "FF")
 
 # layer numbers of the kit's stream: drawing 0, label 2, pin 251
 METALS = {f"M{index}": number for index, number in
           enumerate([19, 20, 30, 40, 50, 60, 70, 80, 90], start=1)}
 
-# Box and figure tolerances. The LEF's grid is 1 nm. Both timing sessions run
-# the same timer on the same parasitics, so the figures differ only where the
-# model tabulates an output against its load (4 fF lies between the table's
-# points) and by the model's rounding.
+# Box and figure tolerances. The LEF's grid is 1 nm. The models must bound
+# the routed block: for each port, transition and load, the setup and hold
+# that the late and early models ask at an input, and the late clock to
+# output, are at least the routed block's, and the early clock to output is
+# at most the routed block's. A model may be kinder only by the rounding of
+# its figures (BOUND_TOLERANCE_PS), and no more pessimistic than
+# PESSIMISM_LIMIT_PS, which the guard of scripts/bound_views.py and the
+# interpolation between load points stay well inside. The clock insertion
+# arcs give the registers' spread of arrival, and equal the routed block's
+# to within CLOCK_TOLERANCE_PS.
 BOX_TOLERANCE_NM = 1
-TIME_TOLERANCE_PS = 1.0
+BOUND_TOLERANCE_PS = 0.1
+PESSIMISM_LIMIT_PS = 3.0
+CLOCK_TOLERANCE_PS = 1.0
 CAP_TOLERANCE_FF = 0.05
 
 
@@ -427,14 +438,28 @@ proc worst {side args} {
 }
 
 set channel [open $::readback_out w]
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {$name in {core_clk fab_clk}} {
-        continue
+set first 1
+foreach load $::readback_loads {
+    set_load $load [all_outputs]
+    # a load set after the parasitics is timed wrongly until they are read again
+    if {[info exists ::readback_spef]} {
+        read_spef $::readback_spef
     }
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    puts $channel [join [list port $name $direction [worst max $side $port] [worst min $side $port]] \t]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name in {core_clk fab_clk} || ($direction eq "input" && !$first)} {
+            continue
+        }
+        set row [list port $name $direction [expr {$direction eq "input" ? "-" : $load}]]
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                lappend row [worst $side [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}] $port]
+            }
+        }
+        puts $channel [join $row \t]
+    }
+    set first 0
 }
 foreach clock {core_clk fab_clk} {
     set early ""
@@ -467,32 +492,6 @@ puts "readback: wrote $::readback_out"
 """
 
 
-def readback_sdc(path):
-    lines = ["# read-back constraints: budgets of zero, no uncertainty, no derates, no drivers"]
-    for clock, period in CLOCKS.items():
-        lines.append(f"create_clock -name {clock} -period {period} [get_ports {clock}]")
-    lines += [
-        "set_propagated_clock [all_clocks]",
-        "set_clock_groups -asynchronous -group core_clk -group fab_clk",
-        "set_case_analysis 0 [get_ports {scan_en scan_mode}]",
-        f"set_load {LOAD_FF} [all_outputs]",
-        "# the reset pins assert asynchronously and are released through their synchronizers",
-        "set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]",
-        "foreach port [get_ports * -filter \"direction == input\"] {",
-        "    set name [get_full_name $port]",
-        "    if {$name in {core_clk fab_clk scan_en scan_mode}} continue",
-        "    set clock [expr {[string match ahb_* $name] || $name in {fab_rst_n scan_in\\[15\\]} ? \"fab_clk\" : \"core_clk\"}]",
-        "    set_input_delay 0 -clock $clock $port",
-        "}",
-        "foreach port [get_ports * -filter \"direction == output\"] {",
-        "    set name [get_full_name $port]",
-        "    set clock [expr {[string match ahb_* $name] || $name eq {scan_out[15]} ? \"fab_clk\" : \"core_clk\"}]",
-        "    set_output_delay 0 -clock $clock $port",
-        "}",
-    ]
-    path.write_text("\n".join(lines) + "\n")
-
-
 def wrapper_verilog(path, ports, pins):
     declarations = []
     connections = []
@@ -518,14 +517,15 @@ def run_session(command, script, log, environment=None):
 
 
 def read_figures(path):
+    """ports as {(name, load): (direction, [slack max rise, max fall, min rise, min fall])}, and clocks"""
     if not path.is_file():
         fail(f"{path} was not written")
     ports = {}
     clocks = {}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "port" and len(fields) == 5:
-            ports[fields[1]] = (fields[2], fields[3], fields[4])
+        if fields[0] == "port" and len(fields) == 8:
+            ports[(fields[1], fields[3])] = (fields[2], [number(value) for value in fields[4:]])
         elif fields[0] == "clock" and len(fields) == 5:
             clocks[fields[1]] = tuple(fields[2:])
         else:
@@ -537,13 +537,31 @@ def number(text):
     return None if text == "none" else float(text)
 
 
-def port_figures(direction, slack_max, slack_min, period):
-    """setup and hold for an input, late and early clock to output for an output, in ps"""
-    late = number(slack_max)
-    early = number(slack_min)
+def port_figures(direction, slacks, period):
+    """by transition, rise then fall: for an input the setup and hold it needs at the pin,
+    for an output its late and early clock to output, in ps"""
+    late = [None if slack is None else period - slack for slack in slacks[:2]]
     if direction == "input":
-        return (None if late is None else period - late, None if early is None else -early)
-    return (None if late is None else period - late, early)
+        early = [None if slack is None else -slack for slack in slacks[2:]]
+    else:
+        early = list(slacks[2:])
+    return late, early
+
+
+def margins(direction, routed, model):
+    """the model's margin over the routed figure for each checked figure, positive where the model is
+    the more pessimistic: a larger setup, hold or late clock to output, a smaller early one"""
+    found = []
+    for side in (0, 1):
+        for edge in (0, 1):
+            first, second = routed[side][edge], model[side][edge]
+            if first is None or second is None:
+                found.append(None if first is None and second is None else float("nan"))
+            elif direction == "output" and side == 1:
+                found.append(first - second)
+            else:
+                found.append(second - first)
+    return found
 
 
 def compare_timing(corner, routed, model, pins):
@@ -551,28 +569,29 @@ def compare_timing(corner, routed, model, pins):
     rows = []
     routed_ports, routed_clocks = routed
     model_ports, model_clocks = model
-    routed_ports = {name: figures for name, figures in routed_ports.items() if figures[0] in ("input", "output")}
+    routed_ports = {key: figures for key, figures in routed_ports.items() if figures[0] in ("input", "output")}
     if set(routed_ports) != set(model_ports):
         problems.append(f"{corner}: ports differ: {sorted(set(routed_ports) ^ set(model_ports))[:8]}")
-    for name in sorted(set(routed_ports) & set(model_ports)):
-        direction = routed_ports[name][0]
+    for key in sorted(set(routed_ports) & set(model_ports)):
+        name, load = key
+        direction = routed_ports[key][0]
         clock = expected_clock(name) or "core_clk"
         period = CLOCKS[clock]
-        first = port_figures(direction, *routed_ports[name][1:], period)
-        second = port_figures(direction, *model_ports[name][1:], period)
-        # the model has one clock to output table, which the timer reads for early and late alike
-        checked = (0, 1) if direction == "input" else (0,)
+        first = port_figures(direction, routed_ports[key][1], period)
+        second = port_figures(direction, model_ports[key][1], period)
+        found = margins(direction, first, second)
         good = True
-        for index in checked:
-            if (first[index] is None) != (second[index] is None):
-                good = False
-            elif first[index] is not None and abs(first[index] - second[index]) > TIME_TOLERANCE_PS:
+        for value in found:
+            if value is None:
+                continue
+            if math.isnan(value) or value < -BOUND_TOLERANCE_PS or value > PESSIMISM_LIMIT_PS:
                 good = False
         if not good:
-            def show(pair):
-                return ", ".join("-" if value is None else f"{value:.1f}" for value in pair)
-            problems.append(f"{corner} {name}: routed {show(first)}, model {show(second)} ps")
-        rows.append((name, direction, clock, first, second, good))
+            def show(pairs):
+                return "; ".join(", ".join("-" if value is None else f"{value:.1f}" for value in pair) for pair in pairs)
+            labels = "setup rise, fall; hold rise, fall" if direction == "input" else "late rise, fall; early rise, fall"
+            problems.append(f"{corner} {name} at {load} fF: routed {show(first)}, model {show(second)} ps ({labels})")
+        rows.append((name, direction, clock, load, first, second, found, good))
     for clock in CLOCKS:
         if clock not in routed_clocks or clock not in model_clocks:
             problems.append(f"{corner}: no figures for {clock}")
@@ -582,7 +601,7 @@ def compare_timing(corner, routed, model, pins):
         model_capacitance = pins[clock]["capacitance"]
         for label, own, theirs in (("min insertion", early, model_tree.get("min_clock_tree_path")),
                                    ("max insertion", late, model_tree.get("max_clock_tree_path"))):
-            if own is None or theirs is None or abs(own - theirs) > TIME_TOLERANCE_PS:
+            if own is None or theirs is None or abs(own - theirs) > CLOCK_TOLERANCE_PS:
                 problems.append(f"{corner} {clock}: {label} routed {own} ps, model {theirs} ps")
         if capacitance is None or abs(capacitance - model_capacitance) > CAP_TOLERANCE_FF:
             problems.append(f"{corner} {clock}: pin capacitance routed {capacitance} fF, model {model_capacitance} fF")
@@ -595,31 +614,29 @@ def group_name(name):
 
 
 def print_timing(corner, rows, clocks_routed, pins):
-    print(f"\nPorts at {corner} (ps; routed database against the view in OpenSTA; worst bit of each group)")
-    print(f"{'ports':22} {'clock':8} {'bits':>4} {'setup/late db':>13} {'view':>8} {'hold/early db':>13} {'view':>8} {'worst diff':>10}")
+    print(f"\nPorts at {corner} (ps; routed database against the late and early views in OpenSTA; worst bit, "
+          "transition and load of each group; a margin is the view's pessimism over the routed block)")
+    print(f"{'ports':22} {'clock':8} {'bits':>4} {'setup/late db':>13} {'view':>8} {'margin':>7} "
+          f"{'hold/early db':>13} {'view':>8} {'margin':>7}")
     groups = {}
-    for name, direction, clock, first, second, good in rows:
-        key = (group_name(name), direction, clock)
-        groups.setdefault(key, []).append((first, second, good))
-    for (group, direction, clock), members in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
-        def worst(values, index, pick):
-            present = [value[index] for value in values if value[index] is not None]
-            return pick(present) if present else None
-        routed = [member[0] for member in members]
-        model = [member[1] for member in members]
-        difference = 0.0
-        for first, second, _ in members:
-            for index in ((0, 1) if direction == "input" else (0,)):
-                if first[index] is not None and second[index] is not None:
-                    difference = max(difference, abs(first[index] - second[index]))
+    for name, direction, clock, load, first, second, found, good in rows:
+        groups.setdefault((group_name(name), direction, clock), []).append((name, first, second, found, good))
 
-        def show(value):
-            return "-" if value is None else f"{value:.1f}"
-        late_pick = max
-        early_pick = max if direction == "input" else min
-        print(f"{group:22} {clock:8} {len(members):>4} {show(worst(routed, 0, late_pick)):>13} {show(worst(model, 0, late_pick)):>8} "
-              f"{show(worst(routed, 1, early_pick)):>13} {show(worst(model, 1, early_pick)):>8} {difference:>10.2f}"
-              + ("" if all(member[2] for member in members) else "  MISMATCH"))
+    def show(value):
+        return "-" if value is None else f"{value:.1f}"
+
+    for (group, direction, clock), members in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
+        cells = []
+        for side in (0, 1):
+            pick = max if side == 0 or direction == "input" else min
+            routed = [value for member in members for value in member[1][side] if value is not None]
+            model = [value for member in members for value in member[2][side] if value is not None]
+            found = [value for member in members for value in member[3][side * 2:side * 2 + 2] if value is not None]
+            cells += [show(pick(routed) if routed else None), show(pick(model) if model else None),
+                      show(min(found) if found else None)]
+        bits = len({member[0] for member in members})
+        print(f"{group:22} {clock:8} {bits:>4} {cells[0]:>13} {cells[1]:>8} {cells[2]:>7} "
+              f"{cells[3]:>13} {cells[4]:>8} {cells[5]:>7}" + ("" if all(member[4] for member in members) else "  MISMATCH"))
     for clock in CLOCKS:
         early, late, capacitance = clocks_routed.get(clock, ("none", "none", "none"))
         tree = {arc[1]: max(arc[2][0]) for arc in pins[clock]["arcs"] if arc[2]}
@@ -629,12 +646,13 @@ def print_timing(corner, rows, clocks_routed, pins):
 
 def main():
     parser = argparse.ArgumentParser(description="read the hand-off views back against the layout they came from")
-    parser.add_argument("--views", type=Path, required=True, help="folder with gnf_engine.lef and gnf_engine_CORNER.lib")
+    parser.add_argument("--views", type=Path, required=True,
+                        help="folder with gnf_engine.lef and gnf_engine_CORNER_late.lib and _early.lib")
     parser.add_argument("--gds", type=Path, required=True)
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--spef", type=Path, required=True, help="folder with final_CORNER.spef")
     parser.add_argument("--build", type=Path, required=True)
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--lef", type=Path, help="abstract to read in place of VIEWS/gnf_engine.lef")
     parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
@@ -657,19 +675,28 @@ def main():
     # views against the routed database
     threads = str(arguments.threads)
     environment = dict(os.environ, FLOW_BUILD_DIR=str(arguments.build), FLOW_THREADS=threads)
-    sdc = arguments.build / "readback.sdc"
-    readback_sdc(sdc)
+    sdc = PROJECT / "flow" / "views_arrival.sdc"
+    if not sdc.is_file():
+        fail(f"{sdc} is missing")
     query = arguments.build / "query.tcl"
     query.write_text(QUERY_TCL)
+    loads = " ".join(f"{load:g}" for load in LOADS_FF)
     for corner in arguments.corners:
-        lib = arguments.views / f"gnf_engine_{corner}.lib"
-        pins, ports, supplies = read_liberty(lib)
-        problems += [f"{corner} {problem}" for problem in liberty_problems(pins)]
-        if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
-            problems.append(f"{corner}: supply pins of the model are {supplies}")
-        missing = (set(lef["pins"]) - {"VDD", "VSS"}) ^ set(pins)
-        if missing:
-            problems.append(f"{corner}: pins in only one of LEF and Liberty: {sorted(missing)[:8]}")
+        libs = {side: arguments.views / f"gnf_engine_{corner}_{side}.lib" for side in ("late", "early")}
+        read = {side: read_liberty(path) for side, path in libs.items()}
+        pins, ports, _ = read["late"]
+        for side, (side_pins, side_ports, supplies) in read.items():
+            problems += [f"{corner} {side} {problem}" for problem in liberty_problems(side_pins)]
+            if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
+                problems.append(f"{corner} {side}: supply pins of the model are {supplies}")
+            missing = (set(lef["pins"]) - {"VDD", "VSS"}) ^ set(side_pins)
+            if missing:
+                problems.append(f"{corner} {side}: pins in only one of LEF and Liberty: {sorted(missing)[:8]}")
+            if side_ports != ports:
+                problems.append(f"{corner}: the late and early models have different ports")
+            for clock in CLOCKS:
+                if side_pins.get(clock, {}).get("arcs") != pins.get(clock, {}).get("arcs"):
+                    problems.append(f"{corner}: the late and early models differ in the insertion arcs of {clock}")
         spef = arguments.spef / f"final_{corner}.spef"
         if not spef.is_file():
             fail(f"{spef} is missing")
@@ -678,15 +705,18 @@ def main():
         routed_out = arguments.build / f"routed_{corner}.tsv"
         routed_script.write_text(
             f"source {PROJECT / 'flow' / 'common.tcl'}\nsource {PROJECT / 'flow' / 'corners.tcl'}\n"
-            f"open_corners {arguments.odb.resolve()} {{{corner}}}\nread_spef {spef.resolve()}\n"
-            f"read_sdc {sdc}\nset ::readback_out {routed_out}\nsource {query}\n")
+            f"open_corners {arguments.odb.resolve()} {{{corner}}}\nread_sdc {sdc}\n"
+            f"set ::readback_spef {spef.resolve()}\nset ::readback_loads {{{loads}}}\n"
+            f"set ::readback_out {routed_out}\nsource {query}\n")
         model_script = arguments.build / f"model_{corner}.tcl"
         model_out = arguments.build / f"model_{corner}.tsv"
         wrapper = arguments.build / "gnf_engine_wrapper.v"
         wrapper_verilog(wrapper, ports, pins)
+        # a chip timer reads the late model as the max library and the early one as the min library
         model_script.write_text(
-            f"read_liberty {lib.resolve()}\nread_verilog {wrapper}\nlink_design gnf_engine_wrapper\n"
-            f"read_sdc {sdc}\nset ::readback_out {model_out}\nsource {query}\n")
+            f"read_liberty -max {libs['late'].resolve()}\nread_liberty -min {libs['early'].resolve()}\n"
+            f"read_verilog {wrapper}\nlink_design gnf_engine_wrapper\n"
+            f"read_sdc {sdc}\nset ::readback_loads {{{loads}}}\nset ::readback_out {model_out}\nsource {query}\n")
         run_session(["sta", "-no_init", "-no_splash", "-exit", "-threads", threads], model_script,
                     arguments.build / f"model_{corner}.log")
         run_session(["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads], routed_script,
@@ -696,10 +726,11 @@ def main():
         timing_problems, rows = compare_timing(corner, routed, model, pins)
         problems += timing_problems
         with open(arguments.build / f"ports_{corner}.txt", "w") as table:
-            table.write("port\tdirection\tclock\tdb setup/late\tview setup/late\tdb hold/early\tview hold/early\tok\n")
-            for name, direction, clock, first, second, good in rows:
-                table.write("\t".join([name, direction, clock, *(str(value) for value in (first[0], second[0], first[1], second[1])),
-                                       "yes" if good else "NO"]) + "\n")
+            table.write("port\tdirection\tclock\tload\tdb setup/late rise, fall\tview setup/late rise, fall\t"
+                        "db hold/early rise, fall\tview hold/early rise, fall\tmargins\tok\n")
+            for name, direction, clock, load, first, second, found, good in rows:
+                table.write("\t".join([name, direction, clock, load, str(first[0]), str(second[0]), str(first[1]),
+                                       str(second[1]), str(found), "yes" if good else "NO"]) + "\n")
         print_timing(corner, rows, routed[1], pins)
 
     print(f"\nfull tables in {arguments.build}")
@@ -708,8 +739,9 @@ def main():
         for problem in problems[:40]:
             print(f"  {problem}")
         return 1
-    print(f"\nREADBACK PASS: LEF equals GDS, and the views at {', '.join(arguments.corners)} equal the routed database "
-          f"within {TIME_TOLERANCE_PS} ps")
+    print(f"\nREADBACK PASS: LEF equals GDS, and the late and early views at {', '.join(arguments.corners)} bound the "
+          f"routed database at loads of {loads} fF: no figure kinder by over {BOUND_TOLERANCE_PS} ps or more "
+          f"pessimistic by over {PESSIMISM_LIMIT_PS} ps, clock insertion within {CLOCK_TOLERANCE_PS} ps")
     return 0
 
 

@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir corners.tcl]
+
+# Arrival and slew of every output pin of the routed block at one corner, at
+# each external load of the models' output tables, early and late, rising
+# and falling, under the conditions of flow/views_arrival.sdc. The output
+# tables of the hand-off models are written from these figures
+# (scripts/bound_views.py), so that they carry the block's own wire from
+# driver to pin and its early paths as well as its late ones.
+set corner $::env(VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+    fail "VIEW_CORNER must be SS, TT or FF, not $corner"
+}
+set spef [file join $build_dir final_$corner.spef]
+if {![file exists $spef]} {
+    fail "$spef is missing, run the final timing report first"
+}
+# External loads in fF, from an unloaded pin to a long chip net. A pin's
+# arrival grows faster than linearly with its load, so a table interpolates
+# above the routed figure between its points: with seven points (0 to 80 fF)
+# the early model read up to 0.9 ps late at 30 fF. The points lie close
+# enough that the guard of scripts/bound_views.py covers that.
+set loads {0 1 2 3.5 5 7.5 10 15 20 30 40 60 80}
+
+open_corners [file join $build_dir final.odb] [list $corner]
+read_sdc [file join $flow_dir views_arrival.sdc]
+
+set outputs {}
+foreach port [get_ports * -filter "direction == output"] {
+    set pin [sta::get_port_pin $port]
+    if {$pin eq "NULL" || $pin eq ""} {
+        fail "no pin for output port [get_full_name $port]"
+    }
+    lappend outputs [get_full_name $port] $pin
+}
+if {[llength $outputs] == 0} {
+    fail "no output ports"
+}
+set table [file join $build_dir views_arrivals_$corner.tsv]
+set channel [open $table w]
+puts $channel [join {port load_ff arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall \
+    slew_max_rise slew_max_fall slew_min_rise slew_min_fall} \t]
+set properties {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+    slew_max_rise slew_max_fall slew_min_rise slew_min_fall}
+foreach load $loads {
+    # A load set after the parasitics is timed wrongly until they are read
+    # again.
+    set_load $load [all_outputs]
+    read_spef $spef
+    # the arrival properties need a timed graph
+    with_output_to_variable worst_slack {report_worst_slack -max}
+    foreach {name pin} $outputs {
+        set row [list $name $load]
+        foreach property $properties {
+            set value [get_property $pin $property]
+            # a constant output has no timed path; the models give it no arc
+            if {![string is double -strict $value] || abs($value) > 1e20} {
+                lappend row none
+            } else {
+                lappend row [format %.4f $value]
+            }
+        }
+        puts $channel [join $row \t]
+    }
+}
+close $channel
+puts "view arrivals: [expr {[llength $outputs] / 2}] outputs at [llength $loads] loads in $table"
