@@ -15,12 +15,14 @@ set spef [file join $build_dir final_$corner.spef]
 if {![file exists $spef]} {
     fail "$spef is missing, run the final timing report first"
 }
-# External loads in fF, from an unloaded pin to a long chip net. A pin's
-# arrival grows faster than linearly with its load, so a table interpolates
-# above the routed figure between its points: with seven points (0 to 80 fF)
-# the early model read up to 0.9 ps late at 30 fF. The points lie close
-# enough that the guard of scripts/bound_views.py covers that.
-set loads {0 1 2 3.5 5 7.5 10 15 20 30 40 60 80}
+# External loads in fF, from an unloaded pin to 40 fF, about 200 um of chip
+# wire; the models give each output this maximum capacitance. A pin's arrival
+# is not linear in its load, so a table interpolates off the routed figure
+# between its points. With points 10 and 20 fF apart the models read up to
+# 0.44 ps kind at 25 fF and 2.5 ps at 50 fF (run r20 views, read back at SS);
+# points 2.5 to 5 fF apart keep that inside the guard of
+# scripts/bound_views.py.
+set loads {0 1 2 3.5 5 7.5 10 12.5 15 17.5 20 25 30 35 40}
 
 open_corners [file join $build_dir final.odb] [list $corner]
 read_sdc [file join $flow_dir views_arrival.sdc]

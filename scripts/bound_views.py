@@ -10,8 +10,10 @@ arrival and slowest slew at the pin, the early model the earliest arrival and
 fastest slew, each by transition and external load, widened by a guard that
 covers interpolation between the load points. The output pins get no
 capacitance of their own, since their wire inside the block is part of the
-tables: a table's index is the chip's load on the pin. Input constraints and
-the clock insertion arcs are kept as the single model gives them.
+tables: a table's index is the chip's load on the pin. The last load point is
+each output's maximum capacitance, since the tables bound the block only
+inside their range. Input constraints and the clock insertion arcs are kept
+as the single model gives them.
 """
 import argparse
 import re
@@ -87,6 +89,7 @@ def bound(model_text, loads, figures, side, corner):
     pin = re.compile(r'(    pin\("([^"]+)"\) \{\n      direction : output;\n      capacitance : )([-0-9.]+)(;)(.*?)(\n    \}\n)',
                      re.S)
     seen = set()
+    pin_capacitance = f"0.0000;\n      max_capacitance : {loads[-1]:.4f}"
     sign = 1.0 if side == "late" else -1.0
     level = "max" if side == "late" else "min"
 
@@ -102,7 +105,7 @@ def bound(model_text, loads, figures, side, corner):
         if timings == 0:
             if any(row[1][column] is not None for row in rows for column in COLUMNS if column.startswith("arrival")):
                 raise BoundError(f"output {port}: timed in the routed block, but the model has no arc")
-            return match.group(1) + "0.0000" + match.group(4) + body + match.group(6)
+            return match.group(1) + pin_capacitance + match.group(4) + body + match.group(6)
         if timings != 1 or not all(timed):
             raise BoundError(f"output {port}: {timings} arcs in the model, routed figures timed at "
                              f"{sum(timed)} of {len(rows)} loads")
@@ -122,7 +125,7 @@ def bound(model_text, loads, figures, side, corner):
                f"        timing_type : rising_edge;\n"
                f"{tables}"
                f"      }}")
-        return match.group(1) + "0.0000" + match.group(4) + arc + match.group(6)
+        return match.group(1) + pin_capacitance + match.group(4) + arc + match.group(6)
 
     text = pin.sub(replace, text)
     missing = set(figures) - seen

@@ -19,8 +19,9 @@ PROJECT = Path(__file__).resolve().parent.parent
 DIE_UM = (229.5, 114.75)
 CLOCKS = {"core_clk": 998.0, "fab_clk": 4000.0}
 # External loads on the outputs, in fF, each between two load points of the
-# models' tables (flow/view_arrivals.tcl), so that the interpolation is read.
-LOADS_FF = (4.0, 25.0, 50.0)
+# models' tables (flow/view_arrivals.tcl), so that the interpolation is read,
+# and within their range, up to the outputs' maximum capacitance of 40 fF.
+LOADS_FF = (4.0, 22.5, 37.5)
 CORNERS = ("SS", "TT", "FF")
 
 # layer numbers of the kit's stream: drawing 0, label 2, pin 251
@@ -364,6 +365,7 @@ def read_liberty(path):
             "direction": group["attrs"].get("direction", direction),
             "clock": group["attrs"].get("clock") == "true",
             "capacitance": float(group["attrs"].get("capacitance", "nan")),
+            "max_capacitance": float(group["attrs"].get("max_capacitance", "nan")),
             "arcs": arcs,
         }
 
@@ -406,6 +408,9 @@ def liberty_problems(pins):
                 problems.append(f"{name}: input arc of type {kind}")
         if math.isnan(pin["capacitance"]):
             problems.append(f"{name}: no capacitance")
+        if pin["direction"] == "output" and not pin["max_capacitance"] >= max(LOADS_FF):
+            problems.append(f"{name}: maximum capacitance {pin['max_capacitance']} fF, under the read-back's "
+                            f"load of {max(LOADS_FF)} fF")
     for clock in CLOCKS:
         if clock not in pins or not pins[clock]["clock"]:
             problems.append(f"{clock}: not a clock pin of the model")
