@@ -161,7 +161,7 @@ gds: eco
 VIEW_ARRIVAL_THREADS := 4
 views: eco final_report
 	$(STAGE) views \
-		--inputs $(COMMON) flow/corners.tcl flow/views.tcl flow/view_arrivals.tcl flow/views_arrival.sdc \
+		--inputs $(COMMON) flow/corners.tcl flow/final_corner.tcl flow/views.tcl flow/view_arrivals.tcl flow/views_arrival.sdc \
 		scripts/bound_views.py $(BUILD_DIR)/final.odb \
 		constraints/gnf_engine.sdc constraints/func.sdc constraints/shift.sdc \
 		$(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
@@ -185,13 +185,16 @@ views: eco final_report
 # slew at every pin of the clock trees, at each corner, by kind of pin
 clock_pins: eco final_report
 	$(STAGE) clock_pins \
-		--inputs $(COMMON) flow/corners.tcl flow/clock_pins.tcl scripts/clock_pins.py $(BUILD_DIR)/final.odb \
+		--inputs $(COMMON) flow/corners.tcl flow/final_corner.tcl flow/clock_pins.tcl scripts/clock_pins.py \
+		scripts/clock_slew_image.py $(BUILD_DIR)/final.odb \
 		constraints/gnf_engine.sdc constraints/func.sdc $(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
 		--outputs $(BUILD_DIR)/reports/clock_pins.tsv $(BUILD_DIR)/reports/clock_pins.txt \
+		$(BUILD_DIR)/reports/clock_slew_TT.png \
 		-- sh -c 'for corner in SS TT FF; do \
 		REPORT_CORNER=$$corner $(OPENROAD) flow/clock_pins.tcl || exit 1; done && \
 		$(PYTHON) scripts/clock_pins.py --reports $(BUILD_DIR)/reports --table $(BUILD_DIR)/reports/clock_pins.tsv \
-		> $(BUILD_DIR)/reports/clock_pins.txt && cat $(BUILD_DIR)/reports/clock_pins.txt'
+		> $(BUILD_DIR)/reports/clock_pins.txt && cat $(BUILD_DIR)/reports/clock_pins.txt && \
+		$(PYTHON_EXE) scripts/clock_slew_image.py $(BUILD_DIR)/reports/clock_pins.tsv $(BUILD_DIR)/reports/clock_slew_TT.png'
 
 # The whole sign-off: every stage from synthesis to GDS, the sign-off
 # command, and the project's own checks. Each failure not listed in

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir final_corner.tcl]
 
 # Slew at every pin of both clock trees of the routed block at one corner:
 # each buffer and clock gate on the way from the clock ports, and each sink
@@ -7,14 +8,7 @@ source [file join $flow_dir corners.tcl]
 # extracted parasitics of the corner and the functional constraints, clocks
 # propagated. scripts/clock_pins.py joins the corners and sorts the pins by
 # kind.
-set corner $::env(REPORT_CORNER)
-if {$corner ni {SS TT FF}} {
-    fail "REPORT_CORNER must be SS, TT or FF, not $corner"
-}
-set spef [file join $build_dir final_$corner.spef]
-if {![file exists $spef]} {
-    fail "$spef is missing, run the final timing report first"
-}
+lassign [final_corner REPORT_CORNER] corner spef
 open_corners [file join $build_dir final.odb] [list $corner]
 set ::clock_tree_built 1
 set sdc_file [file join $project_dir constraints func.sdc]
@@ -44,7 +38,8 @@ proc kind_of {iterm} {
 }
 
 set channel [open [file join $report_dir clock_pins_$corner.tsv] w]
-puts $channel [join {pin kind clock slew_ps} \t]
+puts $channel [join {pin kind clock slew_ps x_um y_um} \t]
+set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach clock {core_clk fab_clk} {
     set queue [list [$block findNet $clock]]
@@ -70,7 +65,9 @@ foreach clock {core_clk fab_clk} {
             if {$kind eq "other"} {
                 fail "$name on the $clock tree is of an unknown kind ([[$inst getMaster] getName])"
             }
-            puts $channel [join [list $name $kind $clock [format %.2f $slew]] \t]
+            lassign [$iterm getAvgXY] found x y
+            puts $channel [join [list $name $kind $clock [format %.2f $slew] \
+                [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]] \t]
             incr count
             # the tree goes on through buffers and clock gates
             if {$kind in {buffer clock_gate}} {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir final_corner.tcl]
 
 # Arrival and slew of every output pin of the routed block at one corner, at
 # each external load of the models' output tables, early and late, rising
@@ -7,22 +8,21 @@ source [file join $flow_dir corners.tcl]
 # tables of the hand-off models are written from these figures
 # (scripts/bound_views.py), so that they carry the block's own wire from
 # driver to pin and its early paths as well as its late ones.
-set corner $::env(VIEW_CORNER)
-if {$corner ni {SS TT FF}} {
-    fail "VIEW_CORNER must be SS, TT or FF, not $corner"
-}
-set spef [file join $build_dir final_$corner.spef]
-if {![file exists $spef]} {
-    fail "$spef is missing, run the final timing report first"
-}
+lassign [final_corner VIEW_CORNER] corner spef
 # External loads in fF, from an unloaded pin to 40 fF, about 200 um of chip
-# wire; the models give each output this maximum capacitance. A pin's arrival
-# is not linear in its load, so a table interpolates off the routed figure
-# between its points. With points 10 and 20 fF apart the models read up to
-# 0.44 ps kind at 25 fF and 2.5 ps at 50 fF (run r20 views, read back at SS);
-# points 2.5 to 5 fF apart keep that inside the guard of
-# scripts/bound_views.py.
-set loads {0 1 2 3.5 5 7.5 10 12.5 15 17.5 20 25 30 35 40}
+# wire; the models give each output this maximum capacitance. The tables take
+# the points below. A pin's arrival is not linear in its load (the delay
+# calculation's effective capacitance bends it), and between two points a
+# table can read up to about 1 ps off the routed figure: run r20's database
+# read back at 37.5 fF gave 1.1 ps with points 5 fF apart. The figures are
+# therefore also taken halfway between each two points, and
+# scripts/bound_views.py widens each table by what it finds there.
+set points {0 1 2 3.5 5 7.5 10 12.5 15 17.5 20 25 30 35 40}
+set loads {}
+foreach point [lrange $points 0 end-1] next [lrange $points 1 end] {
+    lappend loads $point [expr {($point + $next) / 2.0}]
+}
+lappend loads [lindex $points end]
 
 open_corners [file join $build_dir final.odb] [list $corner]
 read_sdc [file join $flow_dir views_arrival.sdc]

@@ -1,16 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir final_corner.tcl]
 
 # Hand-off views of the routed block, one corner a session. With several
 # corners loaded, the fast view would take the slow clock-to-output.
-set corner $::env(VIEW_CORNER)
-if {$corner ni {SS TT FF}} {
-    fail "VIEW_CORNER must be SS, TT or FF, not $corner"
-}
-set spef [file join $build_dir final_$corner.spef]
-if {![file exists $spef]} {
-    fail "$spef is missing, run the final timing report first"
-}
+lassign [final_corner VIEW_CORNER] corner spef
 set view_dir [file join $build_dir views]
 file mkdir $view_dir
 # the single model of earlier flows is no view any more

@@ -7,8 +7,12 @@ arrival alike, and which leaves out the block's own wire from the output
 driver to the pin. Here each output table is replaced by the routed block's
 own figures (flow/view_arrivals.tcl): the late model tabulates the latest
 arrival and slowest slew at the pin, the early model the earliest arrival and
-fastest slew, each by transition and external load, widened by a guard that
-covers interpolation between the load points. The output pins get no
+fastest slew, each by transition and external load. The figures come at the
+table's load points and halfway between each two. Each table is widened by a
+guard of GUARD_PS plus KINK_FACTOR times the most that its interpolation is
+kind halfway between two points: where an arrival bends once between two
+points, the interpolation is kindest at the bend, by up to 1.5 times what it
+is halfway. The output pins get no
 capacitance of their own, since their wire inside the block is part of the
 tables: a table's index is the chip's load on the pin. The last load point is
 each output's maximum capacitance, since the tables bound the block only
@@ -21,6 +25,7 @@ import sys
 from pathlib import Path
 
 GUARD_PS = 0.5
+KINK_FACTOR = 1.5
 COLUMNS = ["arrival_max_rise", "arrival_max_fall", "arrival_min_rise", "arrival_min_fall",
            "slew_max_rise", "slew_max_fall", "slew_min_rise", "slew_min_fall"]
 
@@ -52,9 +57,22 @@ def read_arrivals(path):
             loads = port_loads
         elif port_loads != loads:
             raise BoundError(f"{path}: {port} has loads {port_loads}, others {loads}")
-    if len(loads) < 2 or len(set(loads)) != len(loads):
-        raise BoundError(f"{path}: loads {loads} do not form a table index")
+    if len(loads) < 3 or len(loads) % 2 == 0 or len(set(loads)) != len(loads):
+        raise BoundError(f"{path}: loads {loads} are not table points with one load halfway between each two")
+    for index in range(1, len(loads), 2):
+        if abs(loads[index] - (loads[index - 1] + loads[index + 1]) / 2) > 1e-6:
+            raise BoundError(f"{path}: load {loads[index]} is not halfway between {loads[index - 1]} and {loads[index + 1]}")
     return loads, figures
+
+
+def guard(values, kind_sign):
+    """the guard of a table: values at points and halfway loads, alternating; kind_sign is +1 where a larger
+    interpolated value is the kinder one (early), -1 where a smaller one is (late)"""
+    kindest = 0.0
+    for index in range(1, len(values), 2):
+        interpolated = (values[index - 1] + values[index + 1]) / 2
+        kindest = max(kindest, kind_sign * (interpolated - values[index]))
+    return GUARD_PS + KINK_FACTOR * kindest
 
 
 def table(kind, loads, values):
@@ -73,7 +91,7 @@ def bound(model_text, loads, figures, side, corner):
                           r'\s*index_1\(")[^"]*("\);)')
     if len(template.findall(text)) != 1 or text.count("lu_table_template") != 1:
         raise BoundError("the model has not exactly one table template, template_1 on the output load")
-    text = template.sub(lambda match: match.group(1) + ", ".join(f"{load:.5f}" for load in loads) + match.group(2), text)
+    text = template.sub(lambda match: match.group(1) + ", ".join(f"{load:.5f}" for load in loads[::2]) + match.group(2), text)
 
     name = re.search(r"^library \(gnf_engine_(\w+)\) \{", text, re.M)
     if name is None or name.group(1) != corner:
@@ -114,12 +132,15 @@ def bound(model_text, loads, figures, side, corner):
         if related is None or kind is None or kind.group(1) != "rising_edge":
             raise BoundError(f"output {port}: the model's arc is not a rising_edge arc with a related pin")
         tables = ""
+        points = loads[::2]
         for edge in ("rise", "fall"):
-            arrivals = [row[1][f"arrival_{level}_{edge}"] + sign * GUARD_PS for row in rows]
-            slews = [row[1][f"slew_{level}_{edge}"] for row in rows]
+            measured = [row[1][f"arrival_{level}_{edge}"] for row in rows]
+            widen = guard(measured, -sign)
+            arrivals = [value + sign * widen for value in measured[::2]]
+            slews = [row[1][f"slew_{level}_{edge}"] for row in rows][::2]
             if any(value is None for value in slews):
                 raise BoundError(f"output {port}: no {level} {edge} slew")
-            tables += table(f"cell_{edge}", loads, arrivals) + table(f"{edge}_transition", loads, slews)
+            tables += table(f"cell_{edge}", points, arrivals) + table(f"{edge}_transition", points, slews)
         arc = (f"\n      timing() {{\n"
                f"        related_pin : \"{related.group(1)}\";\n"
                f"        timing_type : rising_edge;\n"

@@ -19,9 +19,10 @@ PROJECT = Path(__file__).resolve().parent.parent
 DIE_UM = (229.5, 114.75)
 CLOCKS = {"core_clk": 998.0, "fab_clk": 4000.0}
 # External loads on the outputs, in fF, each between two load points of the
-# models' tables (flow/view_arrivals.tcl), so that the interpolation is read,
-# and within their range, up to the outputs' maximum capacitance of 40 fF.
-LOADS_FF = (4.0, 22.5, 37.5)
+# models' tables (flow/view_arrivals.tcl) and off the halfway loads that the
+# tables' guards are taken at, so that the interpolation is read, and within
+# their range, up to the outputs' maximum capacitance of 40 fF.
+LOADS_FF = (4.0, 23.5, 38.5)
 CORNERS = ("SS", "TT", "FF")
 
 # layer numbers of the kit's stream: drawing 0, label 2, pin 251
