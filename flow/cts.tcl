@@ -194,111 +194,6 @@ foreach inst [$block getInsts] {
 }
 puts "leaf nets split: [llength $split_log], with $split_count buffers"
 
-# Same-level split. Over the routed wires a leaf's clock-pin slew reads up to
-# about 16 ps above this placement estimate at SS (run r20: the leaf of node
-# 8's gated clock, 11 registers in two groups about 30 um apart with its
-# buffer between them, read 46.5 ps here and 59.9 ps routed at TT, against
-# the 60 ps limit). Any leaf whose worst sink is over 36 ps here therefore has
-# its sinks split into groups that span at most 20 um, and each group gets a
-# buffer of its own, driven from the leaf buffer's own input net. No stage is
-# added under the leaf, so its latency stays about as it was. The leaf buffer
-# keeps the largest group; a new buffer is the leaf's own master, or a smaller
-# one for a group of at most eight registers, which keeps the load on the
-# parent net low. Only leaves of registers are split. In a trial that also
-# split the builder's balancing delay buffers (delaybuf*), one of which drives
-# clock gates 120 um apart, a gated branch ended 108.9 ps from the free mean
-# after the gate balancing below; with leaves alone split it was 63.8 ps, and
-# 48.2 ps in run r20. The extra load on each split leaf's parent net makes
-# the node builder's gated branches about 14 ps later.
-estimate_parasitics -placement
-set peer_threshold 36.0
-set split_span [expr {int(20.0 * $dbu)}]
-set peer_candidates {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set input [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $input eq "NULL"} {
-        continue
-    }
-    set sinks {}
-    set eligible 1
-    set worst 0.0
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set sink [$iterm getInst]
-        if {[string match clkload* [$sink getName]]} {
-            continue
-        }
-        set master [$sink getMaster]
-        if {![$master isSequential] || [string match ICG* [$master getName]]} {
-            set eligible 0
-            break
-        }
-        set slew [get_property [sta::find_pin "[$sink getName]/[[$iterm getMTerm] getName]"] slew_max]
-        set worst [expr {max($worst, $slew)}]
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
-    if {$eligible && [llength $sinks] >= 2 && $worst > $peer_threshold} {
-        lappend peer_candidates [list $inst $input $output $sinks $worst]
-    }
-}
-set peer_count 0
-set peer_log {}
-foreach candidate $peer_candidates {
-    lassign $candidate inst input output sinks worst
-    set groups [split_groups $sinks]
-    if {[llength $groups] == 1} {
-        continue
-    }
-    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
-    set sizes {}
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        set group [lindex $groups $index]
-        set sum_x 0
-        set sum_y 0
-        foreach sink $group {
-            lassign $sink iterm x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set centre_x [expr {$sum_x / [llength $group]}]
-        set centre_y [expr {$sum_y / [llength $group]}]
-        lappend sizes [llength $group]
-        if {$index == 0} {
-            $inst setLocation $centre_x $centre_y
-            continue
-        }
-        set master [$inst getMaster]
-        if {[llength $group] <= 4} {
-            set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-        } elseif {[llength $group] <= 8} {
-            set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-        }
-        set buffer [odb::dbInst_create $block $master "clock_peer_$peer_count"]
-        set net [odb::dbNet_create $block "clock_peer_net_$peer_count"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $net
-        foreach sink $group {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $buffer setLocation $centre_x $centre_y
-        $buffer setPlacementStatus PLACED
-        incr peer_count
-    }
-    lappend peer_log [format "%-56s %2d sinks in groups of %s, %.1f ps at SS before" [$output getName] \
-        [llength $sinks] [join $sizes ", "] $worst]
-}
-puts "leaf nets split at their own level: [llength $peer_log], with $peer_count buffers"
-
 proc clock_port_of {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -540,8 +435,6 @@ puts $report ""
 puts $report [join $moved_leaves \n]
 puts $report ""
 puts $report [join $split_log \n]
-puts $report ""
-puts $report [join $peer_log \n]
 puts $report $slew_line
 puts $report ""
 puts $report [join $balance_log \n]
