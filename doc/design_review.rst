@@ -150,3 +150,35 @@ the stub buffer addressing. The changed plan had the same review.
      - minor
      - The template macros are placed without rotation at the north and south edges beside the edge finder, with their pins facing west toward the node builder and the edge finder's pair walk.
      - floorplan check in CI
+
+Release 1.0 hand-off
+====================
+
+Items that a chip team reading the release 1.0 hand-off (commit 4b4c84d) would
+return, although they pass sign-off. H1 and H3 are closed in release 1.1; H2
+was run and is still open; H4 is left for a later release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1. Each output had one clock-to-output table, which a timer reads for early and late arrival alike, so hold at the chip's receivers read up to 20.5 ps too kind (``candidate*_data`` at SS), and the table left out the block's wire from driver to pin, so the late arrival was up to 3.7 ps short (``ahb_hresp`` at FF).
+     - serious
+     - A late and an early model per corner, read as the max and min libraries. Their output tables are the routed block's own latest and earliest arrival and slew at the pin, by transition and load, widened by 0.5 ps; the output pins have no capacitance and a maximum of 40 fF.
+     - the read-back (own check ``check_views``) in runs r22 and r24, and its failure on ``tests/cases/views_kinder``
+   * - H2. The worst register clock pin had 0.1 ps of margin, 59.9 ps at TT against 60 ps, on a leaf of 11 registers in two groups about 30 um apart.
+     - serious
+     - Open. The target is 57 ps at TT. A split at the leaf's own level (leaves over 36 ps on the tree stage's estimate, groups of at most 20 um) read 47.7 ps, but made the node builder's gated branches later and broke the port skew limit (51.0 ps against 49.9 ps), so release 1.1 keeps the tree of release 1.0 (59.9 ps).
+     - global-route trials and run r22; the clock-pin slew at every tree pin in run r24 (``make clock_pins``)
+   * - H3. The README's DRC row read "clean", but the sign-off's deck judges a sample of the die's windows (56 of 276 in each run).
+     - minor
+     - The drc group is run again with other draws at the release until at least half of the windows are judged; the README gives the count.
+     - r24's draw and four more (``--seed`` 1 to 4): 165 of 276 windows, no violation, counted by ``scripts/drc_windows.py``
+   * - H4. The ECO stage reroutes the whole block (about 35 minutes, setup moving by up to about 20 ps with each reroute); the clock tree has no non-default wire rule; guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays.
+     - minor
+     - None in release 1.1: each passes sign-off, and each change would move the whole layout.
+     - listed as open in the README

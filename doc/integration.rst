@@ -10,14 +10,17 @@ scan on the north edge. The ports, registers and memory map are given in the
 interface description, and the function in the specification.
 
 ``make views`` writes the hand-off views of the routed block into
-``build/flow/views/``, one corner a session. ``scripts/readback_views.py``
-reads them back against the GDS and the routed database, and
-``scripts/pin_table.py`` checks the pin order against the abstract.
+``build/flow/views/``. ``scripts/readback_views.py`` reads them back against
+the GDS and the routed database, and ``scripts/pin_table.py`` checks the pin
+order against the abstract.
 
-Release 1.0 is commit 4b4c84d. Its views are those of run r19, committed in
-``views/`` (the abstract and the SS and FF timing models); run r20 rebuilt
-them from a clean checkout of that commit byte for byte, with every figure
-below unchanged, and run r21 passed the release bars on r20's build.
+Release 1.1 is commit 20348ca. Its layout is that of release 1.0 (commit
+4b4c84d, runs r19 to r21); it changes the timing models, which had one table
+for each output at each corner. Its views were written by run r23 (``make
+views`` on a copy of r20's build) and are committed in ``views/`` (the
+abstract and the late and early timing models at SS, TT and FF); run r24
+rebuilt them from a clean checkout of 20348ca, and run r25 passed the release bars
+on its build.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +29,10 @@ below unchanged, and run r21 passed the release bars on r20's build.
      - Contents
    * - ``gnf_engine.lef``
      - abstract: outline, signal pins on M4 and M5, supply pins on M9, obstructions on M1 to M8
-   * - ``gnf_engine_SS.lib``, ``gnf_engine_TT.lib``, ``gnf_engine_FF.lib``
-     - timing model of the ``func`` mode at each corner, with supply pins
+   * - ``gnf_engine_SS_late.lib``, ``gnf_engine_TT_late.lib``, ``gnf_engine_FF_late.lib``
+     - late timing model of the ``func`` mode at each corner, with supply pins: read as the max library
+   * - ``gnf_engine_SS_early.lib``, ``gnf_engine_TT_early.lib``, ``gnf_engine_FF_early.lib``
+     - early timing model of the ``func`` mode at each corner, with supply pins: read as the min library
    * - ``gnf_engine.v``
      - routed netlist without supply connections
    * - ``gnf_engine_SS.spef``, ``gnf_engine_TT.spef``, ``gnf_engine_FF.spef``
@@ -36,6 +41,45 @@ below unchanged, and run r21 passed the release bars on r20's build.
      - the block's constraints of each mode as sign-off reads them, with the port budgets resolved to a reference register
    * - ``gnf_engine.gds`` (``build/flow/final.gds``)
      - layout; the fakeram7 macros are empty cells, as the kit ships no layout for them
+
+Timing models
+-------------
+
+Each corner has two models of the same cell, ``gnf_engine``, with the same
+pins and arcs. A chip timer reads the late model as the corner's max library
+and the early model as its min library, for example in OpenSTA:
+
+.. code-block:: text
+
+   read_liberty -max gnf_engine_SS_late.lib
+   read_liberty -min gnf_engine_SS_early.lib
+
+Setup at the chip's registers that the block's outputs reach then uses the
+late clock to output, and hold uses the early one; inputs and clock pins are
+the same in both models. The models bound the routed block by themselves:
+
+* Outputs: each output's tables are the routed block's own arrival and slew at
+  the pin, by transition, at 15 loads from 0 to 40 fF
+  (``flow/view_arrivals.tcl``), with the block's clock tree and its wire from
+  the output driver to the pin. The late tables give the latest arrival and
+  the early tables the earliest. An arrival is not linear in the load (with
+  points 5 fF apart a table read up to 1.1 ps off the routed figure between
+  two points), so the figures are also taken halfway between each two load
+  points, and each table is moved
+  to the safe side by 0.5 ps plus 1.5 times the most that its interpolation
+  is kind there (``scripts/bound_views.py``): by 0.5 to 2.1 ps in release
+  1.1. A table's index is the chip's own load on the pin; the output pins
+  have no capacitance of their own and a maximum capacitance of 40 fF, the
+  end of the tables.
+* Inputs: setup and hold arcs and pin capacitance as OpenSTA's
+  ``write_timing_model`` gives them from the routed block.
+* Clock pins: the tree's insertion, earliest and latest register, as
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the pin
+  capacitance.
+
+The figures are taken with both clocks propagated, no budgets, no uncertainty,
+no derates and no port drivers (``flow/views_arrival.sdc``), in the ``func``
+mode. The chip applies its own derates, uncertainty and drivers to the arcs.
 
 Figures
 =======
@@ -55,37 +99,43 @@ typical-only fakeram7 views, so they are estimates.
      - specification
    * - power on the workload at SS
      - 42.6 mW, of which 32.0 mW are the fixed SRAM figures
-     - r19
+     - r24
    * - supply current at SS, 0.63 V
      - 68 mA an engine, 0.95 A for fourteen
-     - from the r19 power
+     - from the r24 power
    * - block's own static IR drop
      - 1.87% (11.8 mV) on VDD, 1.77% (11.1 mV) on VSS, with every M9 pin shape of a rail as a source
-     - r19
+     - r24
    * - ``core_clk`` insertion, SS
      - 243.8 to 383.6 ps
-     - r19 read-back of the r19 views
+     - read-back of the r24 views
+   * - ``core_clk`` insertion, TT
+     - 185.6 to 285.7 ps
+     - read-back of the r24 views
    * - ``core_clk`` insertion, FF
      - 152.5 to 230.5 ps
-     - r19 read-back of the r19 views
+     - read-back of the r24 views
    * - ``fab_clk`` insertion, SS
      - 103.1 to 160.2 ps
-     - r19 read-back of the r19 views
+     - read-back of the r24 views
+   * - ``fab_clk`` insertion, TT
+     - 81.6 to 123.9 ps
+     - read-back of the r24 views
    * - ``fab_clk`` insertion, FF
      - 69.1 to 102.9 ps
-     - r19 read-back of the r19 views
+     - read-back of the r24 views
    * - clock pin capacitance
-     - ``core_clk`` 18.56 fF at SS, 19.48 fF at FF; ``fab_clk`` 13.31 fF at SS, 14.22 fF at FF
-     - r19 read-back of the r19 views
-   * - model against the routed database, outputs
-     - late clock to output up to 3.7 ps short (``ahb_hresp`` at FF); early clock to output up to 20.5 ps late (``candidate*_data`` at SS)
-     - r19 read-back of the r19 views
+     - ``core_clk`` 18.56 fF at SS, 18.92 fF at TT, 19.48 fF at FF; ``fab_clk`` 13.31 fF at SS, 13.67 fF at TT, 14.22 fF at FF
+     - read-back of the r24 views
+   * - models against the routed database
+     - every output figure lies 0.15 to 2.26 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
+     - read-back of the r24 views
    * - timing inside the block
-     - signed off: setup +21.2 ps at SS, hold +6.1 ps at FF, clock-pin slew 59.9 ps against 60 at TT
-     - r19
+     - signed off: setup +21.2 ps at SS, hold +6.1 ps at FF, register clock-pin slew 59.9 ps at TT against the limit of 60 ps (the tree's target of 57 ps is not met)
+     - r24
    * - routing
-     - 0 router markers, DRC and LVS clean
-     - r19
+     - 0 router markers, LVS clean, DRC clean on the 165 of the die's 276 windows that five draws of the deck judged
+     - r24, and DRC draws with ``--seed`` 1 to 4
 
 Placement
 =========
@@ -129,13 +179,13 @@ Clocks
 
 ``core_clk`` (0.998 ns) and ``fab_clk`` (4.0 ns) are asynchronous to each
 other, and the only crossing between them is inside the block. Each clock has
-its own tree in the block. The timing model carries the tree's insertion as
+its own tree in the block. The timing models carry the tree's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins,
 and the chip's tree should treat each clock pin as a sink with that insertion
 (see Figures) so that the port registers meet the chip's registers at the
 budgets below. The insertion is measured from the clock pin to the register
 clock pins without on-chip variation. The chip applies its own derates to the
-model's arcs.
+models' arcs.
 
 The views were written from constraints without a driving cell, so no arc
 carries the delay of a port driver. The chip's constraints must drive the
@@ -209,7 +259,7 @@ loaded with 4 fF in the block's constraints.
      - 0.998 ns and 4.0 ns
      - 10 ns both
 
-The timing model covers the ``func`` mode. Its scan port arcs hold in
+The timing models cover the ``func`` mode. Its scan port arcs hold in
 ``shift`` as well, since they do not depend on ``scan_en``. ``scan_en`` and
 ``scan_mode`` have no arcs, because they are static in each mode, and the
 chip must settle them before a mode starts. The resets must be held high
@@ -222,7 +272,7 @@ The block has 16 scan chains of SDFHx1 flip-flops, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` both high. Chain 15 holds the ``fab_clk``
 flip-flops and shifts on ``fab_clk``, the others shift on ``core_clk``.
 SDFHx1 has only an inverted output, so a chain with an odd number of
-flip-flops returns its input inverted. The lengths below are those of run r19
+flip-flops returns its input inverted. The lengths below are those of run r24
 (``build/flow/reports/chains.txt``).
 
 .. list-table::
@@ -258,11 +308,20 @@ Read-back of the views
 ======================
 
 ``scripts/readback_views.py`` compares the abstract with the GDS (pin names,
-layers and boxes, the supply straps, the outline and the obstructions) and the
-timing model with the routed database in OpenSTA at SS and FF (setup and hold
-of every input, clock to output of every output, insertion and clock pin
-capacitance). Run r09 records it on the r08 views, and run r19 on its own
-views.
+layers and boxes, the supply straps, the outline and the obstructions), and
+the timing models with the routed database in OpenSTA at SS, TT and FF. It
+reads the late model as the max library and the early one as the min library,
+as a chip would, and times both against the routed database with its SPEF
+under ``flow/views_arrival.sdc``, with every output loaded in turn with 4,
+22.5 and 37.5 fF (each between two load points of the tables). For every port
+and transition, the setup and hold that the models ask at an input and the
+late clock to output must be at least the routed block's, and the early clock
+to output at most the routed block's. A model may be kinder by 0.1 ps at most
+(rounding) and more pessimistic by 3 ps at most; the clock insertion must
+equal the routed block's within 1 ps. It runs in ``make signoff`` as the own
+check ``check_views``. Given a late model whose clock to output on one pin is
+made 1 ps kinder than the routed block (``tests/cases/views_kinder``), it
+fails on that pin.
 
 .. code-block:: text
 
@@ -273,22 +332,16 @@ views.
 What the chip must check
 ========================
 
-The views are taken from the signed-off block of run r19. The chip must
+The views are taken from the signed-off block of run r24. The chip must
 still time the block flat with ``gnf_engine.v`` and its SPEF at least once,
 since hold inside a block can read a few picoseconds worse in flat timing
 than alone, and the block keeps 6.1 ps of hold at FF.
 
-* The model has one clock to output table for each output, which the timer
-  reads for early and late arrival alike. Hold at the chip's receivers of the
-  candidate and AHB outputs is therefore optimistic by the difference between
-  the late and early clock to output (see Figures).
-* The model's late clock to output is a few picoseconds short where the
-  block's output wire is long, because the model's table counts only the load
-  outside the block (see Figures). Setup at the chip's receivers needs that
-  margin.
-* The model carries no on-chip variation and not the 10% derate that the block
+* Keep the load on each output pin within its maximum capacitance of 40 fF,
+  the range in which the tables bound the block.
+* The models carry no on-chip variation and not the 10% derate that the block
   applies to the fakeram7 macros. Port paths do not pass through the macros.
-* The chip's tree must be balanced against the model's insertion, and skew at
+* The chip's tree must be balanced against the models' insertion, and skew at
   the port registers judged at chip level.
 * The GDS has empty fakeram7 cells, so DRC and LVS of the chip cannot judge
   the SRAM layouts.

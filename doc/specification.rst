@@ -586,19 +586,45 @@ Skew within the block is budgeted only where it meets a limit:
   This meets the macros' 50 ps hold time with few hold buffers and costs
   setup into the macros, which has over 300 ps at SS.
 
-The clock-pin slew limit is 60 ps at TT. The tree stage aims at 55 ps at SS
-on its placement estimate and splits any leaf whose worst register exceeds
-50 ps into groups of at most 30 um. Routed slews read up to 10 ps above that
-estimate, so the margin at TT is small (run r19: 59.9 ps). A lower threshold
-buys more, but each split adds a stage under its leaf: at 40 ps (run r14) the
-worst clock pin read 51.5 ps at TT, and a port register behind a split
-arrived 67.9 ps after the mean of the port registers, over the 49.9 ps port
-skew limit. A split at the leaf's own level would keep both.
+The clock-pin slew limit is 60 ps at TT. The tree's target is 57 ps at TT at
+every register clock pin, 5% under the limit. The routed slew of a leaf moves
+by a few picoseconds with each reroute of the block (an ECO reroutes all of
+it), and a chip that places the block fourteen times times its tree with the
+block's own figures, so a pin at the limit would fail at the first change.
+Release 1.1 does not meet the target: its tree is that of release 1.0, whose
+worst register clock pin reads 59.9 ps at TT.
+
+The tree stage judges slew on its placement estimate at SS, which reads a
+leaf's routed slew at TT up to about 16 ps low (run r20: the leaf of node 8's
+gated clock, 11 registers in two groups about 30 um apart with its buffer
+between them, read 46.5 ps there and 59.9 ps routed at TT). It splits any
+leaf whose worst register exceeds 50 ps into groups of at most 30 um, each
+with a buffer under the leaf; eight leaves are split so. Each such split adds
+a stage, about 30 to 50 ps at SS. Two ways to reach the target were run:
+
+* A lower threshold for the same split: at 40 ps (run r14) the worst clock pin
+  read 51.5 ps at TT, and a port register behind a split arrived 67.9 ps after
+  the mean of the port registers, over the 49.9 ps port skew limit.
+* A split at the leaf's own level: each leaf over 36 ps on the estimate split
+  into groups of at most 20 um, each group with a buffer driven from the leaf
+  buffer's own input net, so that no stage is added (run r22). The worst
+  register clock pin read 47.7 ps at TT, but the 143 new buffers load the
+  parent nets, the node builder's gated branches arrived about 14 ps later,
+  and one of their port registers arrived 51.0 ps after the mean, over the
+  port skew limit. A split in two groups instead (55 buffers) left those
+  branches about 7 ps later than in run r20 at the tree stage and was judged
+  at global route only.
+
+A split at the leaf's level that keeps the port registers' branches on time
+(for example by balancing the late gated branches against the free registers
+after the split, or by leaving branches with port registers unsplit) is not
+built. Clock gates and tree buffers have no slew target of their own; their
+worst pins are given in the table below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r19
+   * - Figure, run r24
      - SS
      - TT
      - FF
@@ -615,9 +641,21 @@ skew limit. A split at the leaf's own level would keep both.
      - 28.1 ps
      - 19.5 ps
    * - worst register clock-pin slew
-     -
-     - 59.9 ps (limit 60 ps)
-     -
+     - 65.4 ps
+     - 59.9 ps (limit 60 ps, target 57 ps)
+     - 57.9 ps
+   * - worst clock-gate clock-pin slew
+     - 75.3 ps
+     - 67.4 ps
+     - 64.9 ps
+   * - worst SRAM clock-pin slew
+     - 31.6 ps
+     - 24.4 ps
+     - 20.8 ps
+   * - worst tree buffer input slew
+     - 121.3 ps
+     - 111.6 ps
+     - 107.8 ps
 
 Floorplan
 =========

@@ -100,6 +100,9 @@ database or of the RTL, written by the ``damage.py`` of its case folder.
    * - ``check_scan.py``
      - a pattern flushed through each of the 16 chains of the final netlist
      - ``scan_bad``: the scan inputs of two flip-flops of chain 7 crossed
+   * - ``readback_views.py`` (``check_views``)
+     - the abstract against the GDS; the late and early timing models at SS, TT and FF against the routed database at three loads: every figure bounds the block (kinder by 0.1 ps at most, more pessimistic by 3 ps at most), clock insertion within 1 ps
+     - ``views_kinder``: the late clock to output of one output made about 1 ps kinder than the routed block; ``views_bad``: one stub pin moved in the abstract
 
 In CI the floorplan check runs on the globally placed database with
 ``--before-stitch``, which reports the chains as not judged, because they are
@@ -183,9 +186,11 @@ RTL, the synthesized netlist and the routed database:
   power on ``test=workload`` with activity from a run without cell delays,
   static IR drop, DRC and LVS.
 
-Run by the project: the own checks listed above, each with its bad input;
-the read-back of the hand-off views (run records r09 and r19, which fails on
-31 output bits, as listed there); the model's unit tests.
+Run by the project: the own checks listed above, each with its bad input,
+the read-back of the hand-off views among them (with the single-table models
+of release 1.0 it failed on 31 output bits, run records r09 and r19; the late
+and early models of release 1.1 pass it, run r24); the model's unit
+tests.
 
 Not run:
 

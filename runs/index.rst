@@ -207,5 +207,45 @@ placement.
      - DRC and LVS clean
      - 61.3% utilization
 
+   * - :doc:`r22_tree_split_at_leaf_level`
+     - dc103d8, stages to stitching from r20's build
+     - make signoff: tree with leaves split at their own level; sign-off FAIL on port skew (51.0 ps, limit 49.9), not released
+     - +25.9 (SS, flow)
+     - 0
+     - 3.3 (FF)
+     - 0
+     - 0 router markers
+     - 61% utilization
+
+   * - r23, in :doc:`r24_release_1_1`
+     - 457b15e, a copy of r20's build
+     - ``make views``: the release 1.1 views of release 1.0's layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - :doc:`r24_release_1_1`
+     - 20348ca, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - make signoff: every stage, clock pins, views, sign-off run (SIGNOFF PASS, lock and rebuild checks passed), own checks 7 of 7; every figure equal to r20's
+     - +21.2 (SS, sign-off)
+     - 0
+     - 6.1 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 61.3% utilization
+
+   * - r25, in :doc:`r24_release_1_1`
+     - 20348ca, r24's build
+     - ``signoff run --release``: SIGNOFF PASS under the release bars
+     - +21.2 (SS, sign-off)
+     - 0
+     - 6.1 (FF)
+     - 0
+     - DRC and LVS clean
+     - 61.3% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -4,58 +4,69 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 ![placed design](runs/placed.png)
 
-The picture shows the placed database of run r20, the release build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/routed.png` shows the routed wires of the same run. Both pictures were first committed from r19, and r20 drew them again byte for byte.
+The picture shows the placed database of run r24, the release 1.1 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/routed.png` shows the routed wires of the same run, and `runs/clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates). The placed and routed pictures were first committed from r19; r20 and r24 drew them again byte for byte (the placed picture by `make image` in r24's clone after r25).
 
-**The design is signed off and released as 1.0 at commit 4b4c84d.** Run r20, `make signoff` from a clean checkout of 4b4c84d with an empty build folder and nothing started by hand, gave SIGNOFF PASS (30 groups, the lock and rebuild checks among them), and all six own checks passed on its routed database. Run r21, `signoff run signoff/gnf_engine.toml --release` on r20's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Every figure of r20 equals that of r19 (commit d72919f, the closing run), and r20's views equal those committed in `views/` byte for byte. Later commits change only documents and run records.
+**Release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.1 keeps the layout of release 1.0 and changes its hand-off timing models: each corner now has a late and an early model, read as the max and min libraries, whose output tables are the routed block's own latest and earliest arrival at the pin, so that the models bound the block by themselves (integration notes, Timing models). The read-back of the views is now an own check and passes. Run r24, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 20348ca with an empty build folder and nothing started by hand, gave SIGNOFF PASS (29 groups, the lock and the rebuild of all seven committed views among them), and all seven own checks passed on its routed database. Run r25, `signoff run signoff/gnf_engine.toml --release` on r24's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. The clock-tree target of 57 ps at the register clock pins (5% under the 60 ps limit) is not met: the tree change that met it (run r22, 47.7 ps) broke the port skew limit and is not released (see Open). Later commits change only documents, run records and the two picture scripts, which now share one drawing function and draw the same pictures byte for byte.
 
 The RTL is frozen from commit 895f572 on. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
-Figures come from run r20 (commit 4b4c84d, release 1.0) unless named otherwise; r19 (commit d72919f) and r21 gave the same figures. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
+Figures come from run r24 (commit 20348ca, release 1.1) unless named otherwise; the layout is that of release 1.0, and r19, r20 and r24 gave the same layout figures. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF | +21.2 ps at SS, +198.2 ps at TT, +257.4 ps at FF in `func`; +237.5 ps at SS in `shift` | r20 |
-| Hold | 0 ps at SS, TT and FF | +11.0 ps at SS, +12.4 ps at TT, +6.1 ps at FF, both modes | r20 |
-| Fabric clock | 4.0 ns | met | r20 |
-| Clock-pin slew | 60 ps at TT | 59.9 ps (0.1 ps of margin) | r20 |
-| Clock tree | | mean insertion 344.5 / 256.2 / 207.1 ps at SS / TT / FF, skew 93.3 ps, port skew 42.7 ps (limit 49.9 ps); 1,874 hold buffers | r20 |
-| Signal slew and capacitance | Liberty limits | clean; worst slew 269.3 ps at SS against 320 | r20 |
-| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then ECO whole-block route) | r20 |
-| DRC, LVS | clean | clean | r20 |
-| Antenna | | the kit has no antenna rules | r20 |
-| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r20 |
-| Power | | 42.6 mW on the workload, 32.0 mW of it the fixed SRAM figures | r20 |
-| Event interval | at most 350 cycles | 350 | r20, bench `test=workload` |
-| Latency | at most 400 cycles | 379 | r20, bench `test=latency` |
-| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 79,273 routed | r20 |
-| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 61.3% routed; die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r20 |
-| SLVT share | at most 25% of cells | 6.87% of routed cells | r20 |
-| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r20 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r20 |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r20 |
-| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r20 |
+| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF | +21.2 ps at SS, +198.2 ps at TT, +257.4 ps at FF in `func`; +237.5 ps at SS in `shift` | r24 |
+| Hold | 0 ps at SS, TT and FF | +11.0 ps at SS, +12.4 ps at TT, +6.1 ps at FF, both modes | r24 |
+| Fabric clock | 4.0 ns | met | r24 |
+| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 59.9 ps (0.1 ps of margin; the target is not met, see Open); clock gates 67.4 ps, tree buffer inputs 111.6 ps, SRAM clock pins 24.4 ps | r24, `make clock_pins` |
+| Clock tree | | mean insertion 344.5 / 256.2 / 207.1 ps at SS / TT / FF, skew 93.3 ps, port skew 42.7 ps (limit 49.9 ps); 1,874 hold buffers | r24 |
+| Signal slew and capacitance | Liberty limits | clean; worst slew 269.3 ps at SS against 320 | r24 |
+| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then ECO whole-block route) | r24 |
+| Timing models | bound the routed block at SS, TT and FF | late and early model per corner; the read-back passes: every output figure lies 0.15 to 2.26 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r24, own check `check_views` |
+| DRC, LVS | clean | DRC clean on 165 of the die's 276 windows (59.8%): the deck judges a sample of 56 windows in each run, and r24's draw and four more (`--seed` 1 to 4) judged 165 together; LVS clean | r24 |
+| Antenna | | the kit has no antenna rules | r24 |
+| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r24 |
+| Power | | 42.6 mW on the workload, 32.0 mW of it the fixed SRAM figures | r24 |
+| Event interval | at most 350 cycles | 350 | r24, bench `test=workload` |
+| Latency | at most 400 cycles | 379 | r24, bench `test=latency` |
+| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 79,273 routed | r24 |
+| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 61.3% routed; die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r24 |
+| SLVT share | at most 25% of cells | 6.87% of routed cells | r24 |
+| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r24 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r24 |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r24 |
+| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r24 |
 
 ## Closed and open
 
-Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI, the constraints by mode, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, clock trees (SRAM clocks a level early, spread leaves split), routing to GDS with 0 markers, the ECO stage, the hand-off views (`make views`) and their read-back, the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r19, and r20 at the release commit), release 1.0 (r21), and CI.
+Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI, the constraints by mode, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, clock trees (SRAM clocks a level early, spread leaves split), routing to GDS with 0 markers, the ECO stage, the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`), the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r20 for release 1.0, r24 for release 1.1), releases 1.0 (r21) and 1.1 (r25), and CI.
 
 Open:
 
-- The clock-pin slew at TT has 0.1 ps of margin (59.9 ps against 60). Splitting more leaves (40 ps, run r14) gave 51.5 ps but broke the port skew, because each split adds a stage. Splitting a leaf at its own level would give both and is not built yet. The worst pin, `u_node_builder.g_node[8].quality_q[2]`, sits on a leaf of 11 registers in two groups about 30 um apart, with its BUFx12f between them; at the tree stage the placement estimate put that leaf under the 50 ps split threshold at SS.
-- The read-back of the views fails on 31 output bits. The timing model's late clock to output is up to 3.7 ps short of the routed database, and its early clock to output is up to 20.5 ps late. Both are limits of a single-table model and are given as margins in the integration notes.
-- Every ECO reroute moves the worst setup slack by up to about 20 ps either way (runs r12, r13, r19). The stage's 20 ps setup margin covers that on r19.
+- The tree's target of 57 ps at every register clock pin at TT is not met: the worst pin reads 59.9 ps against the limit of 60 ps, 0.1 ps of margin. It is `u_node_builder.g_node[8].quality_q[2]`, on a leaf of 11 registers in two groups about 30 um apart with its BUFx12f between them, which the tree stage's placement estimate put at 46.5 ps at SS, under its 50 ps split threshold. Two fixes were run (specification, Clock tree):
+  - a lower threshold for the split under the leaf (run r14, 40 ps): 51.5 ps at TT, but a port register behind a split arrived 67.9 ps after the mean of the port registers (limit 49.9 ps);
+  - a split at the leaf's own level (run r22, commit dc103d8): 47.7 ps at TT and setup +25.9 ps at SS, but the 143 new buffers load the parent nets, the node builder's gated branches arrive about 14 ps later, and port skew read 51.0 ps (`u_node_builder.g_node[1].quality_q[0]`), so sign-off failed; hold at FF fell to +3.3 ps and the hold buffers rose to 1,919. A split in two groups (55 buffers) was judged at global route only (1,944 hold buffers, gated branches up to 55.5 ps from the free mean against 48.2 ps).
+  What limits it is the late gated branches of the node builder, which hold port registers: a split that does not delay them, or a balance of those branches after the split, is not built.
+- Tree buffer inputs read up to 111.6 ps at TT (the leaf buffers behind the sorter's result gate) and clock-gate clock pins up to 67.4 ps; the limit and the target cover register clock pins only. Every clock-tree pin is listed by `make clock_pins`.
+- Every ECO reroute moves the worst setup slack by up to about 20 ps either way (runs r12, r13, r19), because the ECO stage reroutes the whole block (about 35 minutes): a route of only the changed nets stopped on DRT-1231. The stage's 20 ps setup margin covers that.
+- The clock tree has no non-default wire rule, for the tool faults that the flow names (ODB-0445, GRT-0183).
+- Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
 - A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
+
+## Release 1.1
+
+Release 1.1 is commit 20348ca. Its flow is that of release 1.0 with new hand-off views and reports; the RTL, constraints and layout are unchanged. From a fresh clone of it, next to the locked limits, with an empty build folder:
+
+- r24: `make signoff SIGNOFF_ARGS=--record` built every stage, the GDS, the clock-pin report and the views, and gave SIGNOFF PASS with 29 groups passed (frozen, antenna, levels and faults have nothing to judge, and record only writes with `--record`) and all seven own checks passed, in 8,217 s at 8 threads. Every figure of its report equals r20's, and its final DEF equals r20's.
+- r25: then `signoff run signoff/gnf_engine.toml --release` on r24's build gave SIGNOFF PASS under the release bars (30 groups passed, the record among them), in 1,267 s.
+- DRC coverage: r24's own draw and four more (`--seed` 1 to 4, each with its own output folder, on a copy of r20's build, whose GDS equals r24's but for its dates) judged 165 of the die's 276 windows together (59.8%), with no violation in any (`scripts/drc_windows.py`). The draws favour windows with cells: the 111 windows never judged are mostly over the weight macros and the row-free channel between them, and along the south and north edges.
+
+The release's views are the files in `views/` (abstract LEF; late and early Liberty at SS, TT and FF), written by run r23 (`make views` on a copy of r20's build) and rebuilt by r24 byte for byte. `make views` writes the rest (netlist, SPEF, the SDC of each mode). The read-back passes on r24's views (every output figure lies 0.15 to 2.26 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps). The records are `runs/r22_tree_split_at_leaf_level.rst` (the tree change that was not released) and `runs/r24_release_1_1.rst`. The integration notes (`doc/integration.rst`) and the pin order (`doc/pin_order.rst`) go with the views.
 
 ## Release 1.0
 
-Release 1.0 is commit 4b4c84d. From a fresh clone of it, next to the locked limits, with an empty build folder:
-
-- r20: `make signoff` built every stage, the GDS and the views, and gave SIGNOFF PASS with 30 groups passed (frozen, antenna, levels and faults have nothing to judge) and all six own checks passed, in 6,795 s at 8 threads.
-- r21: then `signoff run signoff/gnf_engine.toml --release` on r20's build gave SIGNOFF PASS under the release bars, in 1,249 s.
-
-The release's views are the files in `views/` (abstract LEF, Liberty at SS and FF), which r20 rebuilt byte for byte; `make views` writes the rest (Liberty at TT, netlist, SPEF, the SDC of each mode). Their read-back on r20's build gave the same result as on r19's: the abstract equals the GDS and every input and clock figure equals the routed database, and 31 output bits stay a listed miss (see Open). The record is `runs/r20_release_1_0.rst`. The integration notes (`doc/integration.rst`) and the pin order (`doc/pin_order.rst`) go with the views.
+Release 1.0 is commit 4b4c84d: r20, `make signoff` from a fresh clone with an empty build folder, gave SIGNOFF PASS with 30 groups and six own checks passed in 6,795 s, and r21, `--release` on r20's build, SIGNOFF PASS (`runs/r20_release_1_0.rst`). Its views had one timing model for each corner, which a timer reads for early and late arrival alike; their read-back failed on 31 output bits.
 
 ## Using the repository
 
@@ -71,10 +82,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make route` | detailed route (at most 20 iterations), saved before fill |
 | `make eco gds` | ECO on the routed database in two rounds (each repairs at SS and FF from its own extraction and reroutes the whole block from the guides only where a setup, hold, slew or capacitance miss or a router marker is left), fill, GDS and the routed picture |
 | `make congestion` | guide demand per global-routing cell, over the die and between the weight macros (`build/flow/reports/congestion*.png`) |
-| `make signoff` | every stage to GDS, the hand-off views, then `signoff run` and the own checks (`scripts/own_checks.py`); fails on any miss not listed in `signoff/pending` |
+| `make signoff` | every stage to GDS, the clock-pin report, the hand-off views, then `signoff run` and the own checks (`scripts/own_checks.py`, the read-back of the views among them); fails on any miss not listed in `signoff/pending` |
 | `make signoff SIGNOFF_ARGS=--record` | the same, and writes `runs/signoff.csv` |
-| `make views` | abstract LEF, Liberty at SS, TT and FF (written without the port driver), netlist, SPEF and the SDC of each mode in `build/flow/views/`, one corner a session |
-| `scripts/readback_views.py` | reads the views back against the GDS and the routed database (integration notes give the command) |
+| `make views` | abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode in `build/flow/views/` (integration notes, Timing models) |
+| `make clock_pins` | slew at every clock-tree pin at SS, TT and FF, by kind of pin (`build/flow/reports/clock_pins.txt` and `.tsv`), and the map of the register clock pins' slew at TT (`clock_slew_TT.png`) |
+| `scripts/readback_views.py` | reads the views back against the GDS and the routed database; the own check `check_views` (integration notes give the command) |
+| `scripts/drc_windows.py OUT...` | which of the die's 276 windows the sign-off's DRC deck judged in the given sign-off outputs, together |
 | `scripts/check_scan.py build/flow/final.odb --chains build/flow/chains.tsv --build build/scan` | scan shift simulation through every chain |
 | `python3 -m model.generate` | rewrites the test cases in `tests/cases/` from the reference model |
 | `python3 -m unittest discover -s model` | unit tests of the model |
@@ -98,4 +111,4 @@ Every stage reruns only when the content of one of its inputs changes (`scripts/
 | `scripts/` | stage runner and own checks |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table, records and the sign-off record |
-| `views/` | hand-off views of release 1.0 (abstract LEF, Liberty at SS and FF), generated by `flow/views.tcl` in run r19, rebuilt unchanged by r20, and committed for the sign-off's rebuild check |
+| `views/` | hand-off views of release 1.1 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r23, rebuilt by r24, and committed for the sign-off's rebuild check |
