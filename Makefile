@@ -186,7 +186,7 @@ views: eco final_report
 clock_pins: eco final_report
 	$(STAGE) clock_pins \
 		--inputs $(COMMON) flow/corners.tcl flow/final_corner.tcl flow/clock_pins.tcl scripts/clock_pins.py \
-		scripts/clock_slew_image.py $(BUILD_DIR)/final.odb \
+		scripts/clock_slew_image.py scripts/layout_image.py $(BUILD_DIR)/final.odb \
 		constraints/gnf_engine.sdc constraints/func.sdc $(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
 		--outputs $(BUILD_DIR)/reports/clock_pins.tsv $(BUILD_DIR)/reports/clock_pins.txt \
 		$(BUILD_DIR)/reports/clock_slew_TT.png \

@@ -8,7 +8,7 @@ from pathlib import Path
 
 try:
     import klayout.db as db
-    import klayout.lay as lay
+    from layout_image import save_picture
 except ImportError:
     python = os.environ.get("PYTHON_EXE")
     if not python or Path(python).resolve() == Path(sys.executable).resolve():
@@ -55,23 +55,8 @@ def main():
                 db.Box(0, 0, edge, height), db.Box(width - edge, 0, width, height)):
         top.shapes(layers[DIE[0]]).insert(box)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for number, colour in [(number, colour) for _, number, colour in BANDS] + [GATE, DIE]:
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0"
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = 0
-        node.width = 1
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    view.zoom_fit()
-    pixels = 1000
-    view.save_image(sys.argv[2], pixels, int(pixels * height / width) + 8)
+    save_picture(layout, [(number, colour) for _, number, colour in BANDS] + [GATE, DIE], sys.argv[2], 1000,
+                 width, height)
     print(f"clock_slew_image: {drawn} register clock pins drawn in {sys.argv[2]}")
 
 

@@ -42,13 +42,19 @@ def main():
     if not width:
         sys.exit("layout_image: no die in the box list")
 
+    save_picture(layout, list(COLOURS.values()), sys.argv[2], 800, width, height)
+
+
+def save_picture(layout, colours, path, pixels, width, height):
+    """draw each layer NUMBER/0 of the layout in its colour, filled, on white, fitted into a
+    picture PIXELS wide with the die's aspect"""
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for kind, (number, colour) in COLOURS.items():
+    for number, colour in colours:
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0"
         node.fill_color = colour
@@ -58,8 +64,7 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
-    pixels = 800
-    view.save_image(sys.argv[2], pixels, int(pixels * height / width) + 8)
+    view.save_image(path, pixels, int(pixels * height / width) + 8)
 
 
 if __name__ == "__main__":
