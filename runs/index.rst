@@ -347,5 +347,35 @@ placement.
      -
      -
 
+   * - r36, in :doc:`r37_release_1_2`
+     - 2c0d3c3, on r35's build (GDS by ``make gds`` at aa6871d)
+     - ``signoff run`` and the own checks on r35's layout: every group passed but the record, which compared its figures with release 1.1's in ``runs/signoff.csv`` (cell area, power and wire length out of their bounds); own checks 9 of 9; DRC draws ``--seed`` 1 to 4 (164 of 276 windows judged with r36's own draw, no violation)
+     - +22.0 (SS, sign-off)
+     - 0
+     - 6.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 62.4% utilization
+
+   * - :doc:`r37_release_1_2`
+     - 2c0d3c3, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - make signoff: every stage, clock pins, views, sign-off run (SIGNOFF PASS, lock and rebuild checks passed), own checks 9 of 9; every database equal to r33's and r35's; ECO rerouted 7 nets, no other wire changed; 20,942 s
+     - +22.0 (SS, sign-off)
+     - 0
+     - 6.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 62.4% utilization
+
+   * - r38, in :doc:`r37_release_1_2`
+     - 2c0d3c3, r37's build
+     - ``signoff run --release``: SIGNOFF PASS under the release bars, 30 groups, the record among them; 1,786 s
+     - +22.0 (SS, sign-off)
+     - 0
+     - 6.2 (FF)
+     - 0
+     - DRC and LVS clean
+     - 62.4% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.
