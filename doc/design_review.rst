@@ -155,8 +155,9 @@ Release 1.0 hand-off
 ====================
 
 Items that a chip team reading the release 1.0 hand-off (commit 4b4c84d) would
-return, although they pass sign-off. H1 and H3 are closed in release 1.1; H2
-was run and is still open; H4 is left for a later release.
+return, although they pass sign-off. H1 and H3 are closed in release 1.1;
+H2 and the tree and ECO parts of H4 are closed in release 1.2 (K3, K2 and K4
+below); the guide demand of H4 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ was run and is still open; H4 is left for a later release.
      - the read-back (own check ``check_views``) in runs r22 and r24, and its failure on ``tests/cases/views_kinder``
    * - H2. The worst register clock pin had 0.1 ps of margin, 59.9 ps at TT against 60 ps, on a leaf of 11 registers in two groups about 30 um apart.
      - serious
-     - Open. The target is 57 ps at TT. A split at the leaf's own level (leaves over 36 ps on the tree stage's estimate, groups of at most 20 um) read 47.7 ps, but made the node builder's gated branches later and broke the port skew limit (51.0 ps against 49.9 ps), so release 1.1 keeps the tree of release 1.0 (59.9 ps).
+     - Closed in release 1.2 by the tree of K3 (50.2 ps at TT, run r37). In release 1.1 it stayed open: the target is 57 ps at TT. A split at the leaf's own level (leaves over 36 ps on the tree stage's estimate, groups of at most 20 um) read 47.7 ps, but made the node builder's gated branches later and broke the port skew limit (51.0 ps against 49.9 ps), so release 1.1 keeps the tree of release 1.0 (59.9 ps).
      - global-route trials and run r22; the clock-pin slew at every tree pin in run r24 (``make clock_pins``)
    * - H3. The README's DRC row read "clean", but the sign-off's deck judges a sample of the die's windows (56 of 276 in each run).
      - minor
@@ -187,7 +188,10 @@ Release 1.1 hand-off
 ====================
 
 Items that a chip team reading the release 1.1 hand-off (commit 20348ca)
-would return, although they pass sign-off.
+would return, although they pass sign-off. Release 1.2 (commit 2c0d3c3, runs
+r37 and r38) closes K1, K3 and K4 and closes K2 with twice the spacing only;
+the tree's 80 ps target at SS and the hold-buffer count of release 1.1 are
+not met (README, Open).
 
 .. list-table::
    :header-rows: 1
@@ -200,16 +204,16 @@ would return, although they pass sign-off.
    * - K1. The constraints set no slew limit on the clock paths, and the upper tree was slow: 162 of the 1,166 ``core_clk`` tree buffer inputs were over 80 ps at SS and 10 over 100 ps (121.3 ps behind the sorter's result gate); clock gate pins reached 75.3 ps.
      - serious
      - A clock-path transition limit of 100 ps on both clocks in every mode. The timer does not check it on a propagated tree, so an own check reads every tree pin in both modes at SS, TT and FF. The tree is built to it at SS: ICGx4 gates, BUFx24 above the leaves, root buffers at the pins.
-     - own check ``check_clock_transition`` and its failure on ``tests/cases/clock_transition_over``; tree plans in run r27; run r28; run r29, where the check failed on that tree (150.7 ps at SS); run r33, whose tree read in ``func`` on the routed block is within the limit (95.7 ps at FF), not yet signed off, so the finding stays open
+     - own check ``check_clock_transition`` and its failure on ``tests/cases/clock_transition_over``; tree plans in run r27; run r28; run r29, where the check failed on that tree (150.7 ps at SS); run r33, whose tree read in ``func`` on the routed block is within the limit (95.7 ps at FF); release run r37, where the check passed on every pin of both trees in both modes at SS, TT and FF (worst 95.7 ps at FF; eight buffer inputs over the 80 ps target at SS)
    * - K2. The tree was the builder's stock tree with fixes after it; its plan was not written down, and no level had a non-default wire rule.
      - minor
      - The specification's clock-tree section gives the plan level by level, with buffer sizes, wire rules and slew targets. The upper levels and root nets take twice the spacing on M4 to M7, set after the tree is built. No wider wire: twice the width is not in the width table of M2 to M7, and the next legal width (five times) left rectangle-only markers on M4.
-     - run r27 (eleven plans at global route); run r28 (the rule at twice the width stopped in detailed route; the tree nets routed alone with each rule, and with five times the width)
+     - run r27 (eleven plans at global route); run r28 (the rule at twice the width stopped in detailed route; the tree nets routed alone with each rule, and with five times the width); release run r37 (the plan built by ``flow/cts.tcl``, twice the spacing routed to 0 markers)
    * - K3. The worst register clock pin kept 0.1 ps of margin (59.9 ps at TT), and two leaf splits that met the 57 ps target broke the port skew limit.
      - serious
      - The leaves of a parent whose leaves spread over more than 25 um are clustered again by place at the same depth, so no register waits a stage longer than its neighbours.
-     - run r27; run r28; run r29 (51.3 ps at TT, port skew 38.2 ps); run r33 (50.2 ps at TT; port skew 31.1 ps in r34)
+     - run r27; run r28; run r29 (51.3 ps at TT, port skew 38.2 ps); run r33 (50.2 ps at TT; port skew 31.1 ps in r34); release run r37 (50.2 ps at TT, port skew 31.1 ps at SS, signed off)
    * - K4. The ECO stage rerouted the whole block (about 35 minutes, the worst setup slack moving by up to about 20 ps with each reroute).
      - serious
      - The stage reroutes only the nets its repair changed, adding the nets at pins that DRT-1231 names and at router markers, each attempt from the pre-route database in a session of its own. Every other wire is held as fixed during the route.
-     - run r26 on release 1.1's routed database (19 nets, untouched paths within 0.93 ps); run r29 (107 nets rerouted, but the router moved wires of 389 other nets); run r35 with every other wire held as fixed (7 nets rerouted, no other wire changed, untouched paths within 0.81 ps); own check ``check_eco`` and its failure on ``tests/cases/eco_other_nets``. Open until a release run shows it
+     - run r26 on release 1.1's routed database (19 nets, untouched paths within 0.93 ps); run r29 (107 nets rerouted, but the router moved wires of 389 other nets); run r35 with every other wire held as fixed (7 nets rerouted, no other wire changed, untouched paths within 0.81 ps); own check ``check_eco`` and its failure on ``tests/cases/eco_other_nets``; release run r37, whose ECO rerouted only its own seven nets with every other wire held (no other wire changed, 0 markers, untouched paths within 0.81 ps, 2,553 s of route)

@@ -14,13 +14,16 @@ interface description, and the function in the specification.
 the GDS and the routed database, and ``scripts/pin_table.py`` checks the pin
 order against the abstract.
 
-Release 1.1 is commit 20348ca. Its layout is that of release 1.0 (commit
-4b4c84d, runs r19 to r21); it changes the timing models, which had one table
-for each output at each corner. Its views were written by run r23 (``make
-views`` on a copy of r20's build) and are committed in ``views/`` (the
-abstract and the late and early timing models at SS, TT and FF); run r24
-rebuilt them from a clean checkout of 20348ca, and run r25 passed the release bars
-on its build.
+Release 1.2 is commit 2c0d3c3. It keeps the RTL, outline, floorplan,
+placement and pins of releases 1.0 (commit 4b4c84d) and 1.1 (commit 20348ca),
+and changes the clock trees, the constraints (a clock-path transition limit
+of 100 ps) and the ECO stage; the timing models change with the tree. Its
+views were written by run r35 (``make views`` on r33's build with the ECO of
+aa6871d) and are committed in ``views/`` (the abstract, unchanged from
+release 1.1, and the late and early timing models at SS, TT and FF); run r37
+rebuilt them from a clean checkout of 2c0d3c3, and run r38 passed the release
+bars on its build. Release 1.1's views, with the figures of run r24, are
+those of commit 20348ca.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +70,8 @@ the same in both models. The models bound the routed block by themselves:
   two points), so the figures are also taken halfway between each two load
   points, and each table is moved
   to the safe side by 0.5 ps plus 1.5 times the most that its interpolation
-  is kind there (``scripts/bound_views.py``): by 0.5 to 2.1 ps in release
-  1.1. A table's index is the chip's own load on the pin; the output pins
+  is kind there (``scripts/bound_views.py``); Figures gives how far the
+  models of this release lie from the routed block. A table's index is the chip's own load on the pin; the output pins
   have no capacitance of their own and a maximum capacitance of 40 fF, the
   end of the tables.
 * Inputs: setup and hold arcs and pin capacitance as OpenSTA's
@@ -98,44 +101,44 @@ typical-only fakeram7 views, so they are estimates.
      - 229.500 x 114.750 um (frozen at the RTL freeze)
      - specification
    * - power on the workload at SS
-     - 42.6 mW, of which 32.0 mW are the fixed SRAM figures
-     - r24
+     - 43.7 mW, of which 32.0 mW are the fixed SRAM figures and 4.08 mW the clock network
+     - r37
    * - supply current at SS, 0.63 V
-     - 68 mA an engine, 0.95 A for fourteen
-     - from the r24 power
+     - 69 mA an engine, 0.97 A for fourteen
+     - from the r37 power
    * - block's own static IR drop
      - 1.87% (11.8 mV) on VDD, 1.77% (11.1 mV) on VSS, with every M9 pin shape of a rail as a source
-     - r24
+     - r37
    * - ``core_clk`` insertion, SS
-     - 243.8 to 383.6 ps
-     - read-back of the r24 views
+     - 264.9 to 386.2 ps
+     - read-back of the r37 views
    * - ``core_clk`` insertion, TT
-     - 185.6 to 285.7 ps
-     - read-back of the r24 views
+     - 203.9 to 309.1 ps
+     - read-back of the r37 views
    * - ``core_clk`` insertion, FF
-     - 152.5 to 230.5 ps
-     - read-back of the r24 views
+     - 170.3 to 263.4 ps
+     - read-back of the r37 views
    * - ``fab_clk`` insertion, SS
-     - 103.1 to 160.2 ps
-     - read-back of the r24 views
+     - 162.8 to 189.5 ps
+     - read-back of the r37 views
    * - ``fab_clk`` insertion, TT
-     - 81.6 to 123.9 ps
-     - read-back of the r24 views
+     - 125.9 to 154.0 ps
+     - read-back of the r37 views
    * - ``fab_clk`` insertion, FF
-     - 69.1 to 102.9 ps
-     - read-back of the r24 views
+     - 105.2 to 134.2 ps
+     - read-back of the r37 views
    * - clock pin capacitance
-     - ``core_clk`` 18.56 fF at SS, 18.92 fF at TT, 19.48 fF at FF; ``fab_clk`` 13.31 fF at SS, 13.67 fF at TT, 14.22 fF at FF
-     - read-back of the r24 views
+     - ``core_clk`` 2.85 fF at SS, 3.03 fF at TT, 3.31 fF at FF; ``fab_clk`` 2.57 fF at SS, 2.75 fF at TT, 3.03 fF at FF (one root buffer input each)
+     - read-back of the r37 views
    * - models against the routed database
-     - every output figure lies 0.15 to 2.26 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
-     - read-back of the r24 views
+     - every output figure lies 0.48 to 1.89 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
+     - read-back of the r37 views
    * - timing inside the block
-     - signed off: setup +21.2 ps at SS, hold +6.1 ps at FF, register clock-pin slew 59.9 ps at TT against the limit of 60 ps (the tree's target of 57 ps is not met)
-     - r24
+     - signed off: setup +22.0 ps at SS, hold +6.2 ps at FF, register clock-pin slew 50.2 ps at TT against the limit of 60 ps, every clock-tree pin at most 95.7 ps against the clock-path limit of 100 ps, port skew 31.1 ps against 49.9 ps
+     - r37
    * - routing
-     - 0 router markers, LVS clean, DRC clean on the 165 of the die's 276 windows that five draws of the deck judged
-     - r24, and DRC draws with ``--seed`` 1 to 4
+     - 0 router markers, LVS clean, DRC clean on the 164 of the die's 276 windows that five draws of the deck judged
+     - r37, and DRC draws with ``--seed`` 1 to 4 (run r36)
 
 Placement
 =========
@@ -272,7 +275,7 @@ The block has 16 scan chains of SDFHx1 flip-flops, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` both high. Chain 15 holds the ``fab_clk``
 flip-flops and shifts on ``fab_clk``, the others shift on ``core_clk``.
 SDFHx1 has only an inverted output, so a chain with an odd number of
-flip-flops returns its input inverted. The lengths below are those of run r24
+flip-flops returns its input inverted. The lengths below are those of run r37
 (``build/flow/reports/chains.txt``).
 
 .. list-table::
@@ -332,10 +335,10 @@ fails on that pin.
 What the chip must check
 ========================
 
-The views are taken from the signed-off block of run r24. The chip must
+The views are taken from the signed-off block of run r37. The chip must
 still time the block flat with ``gnf_engine.v`` and its SPEF at least once,
 since hold inside a block can read a few picoseconds worse in flat timing
-than alone, and the block keeps 6.1 ps of hold at FF.
+than alone, and the block keeps 6.2 ps of hold at FF.
 
 * Keep the load on each output pin within its maximum capacitance of 40 fF,
   the range in which the tables bound the block.

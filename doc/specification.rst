@@ -691,13 +691,19 @@ with its own check (``check_clock_transition``). The register clock pins
 have the sign-off limit of 60 ps at TT.
 
 The tree is built at the slow corner against both targets, 20% under the
-limit for every pin and 5% under it for register pins. The present plan does
-not meet the limit yet: routed in run r29, its register pins read 51.3 ps at
-TT, but the inputs of buffers on two kinds of upper net reached 150.7 ps at
-SS (the record of run r29 names them). The routed slew of a
+limit for every pin and 5% under it for register pins. The routed slew of a
 pin moves by a few picoseconds when the block is routed again, and a chip
 that places the block fourteen times times its tree with the block's own
 figures, so a pin at a limit would fail at the first change.
+
+In release 1.2 (run r37) every pin of both trees is inside the limit at every
+corner in both modes: the worst is a buffer input under the sorter's result
+gate at 94.6, 93.0 and 95.7 ps at SS, TT and FF. The register clock pins read
+50.2 ps at TT, inside the target. The 80 ps target at SS is missed on eight
+buffer inputs, six of them on two nets that the buffer beside a clock gate
+drives (behind the sorter's result gate and node 2's gate), since a buffer
+fed by a gate is not copied; run r37's record names all eight. The tree of
+run r29, the plan before the moves and copies, read 150.7 ps at SS.
 
 Skew
 ~~~~
@@ -720,6 +726,42 @@ The builder balances each gated branch against the free registers only
 roughly. After the tree the stage moves each gate's branch toward the mean
 of the free registers: an early gate gets BUFx4 delay buffers ahead of its
 clock pin, and a late one skips the builder's delay buffers ahead of it.
+
+The trees of release 1.2 (run r37, the sign-off command's clock figures and
+the read-back of the views; estimates, since the SRAM views are typical
+only), with release 1.1's (run r24) where they were read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``fab_clk``
+     - Release 1.1, ``core_clk``
+   * - mean insertion at the registers, SS / TT / FF
+     - 330.0 / 258.3 / 217.3 ps
+     - 186.6 / 145.0 / 121.5 ps
+     - 344.5 / 256.2 / 207.1 ps
+   * - earliest to latest register, SS
+     - 264.9 to 386.2 ps
+     - 162.8 to 189.5 ps
+     - 243.8 to 383.6 ps
+   * - skew, SS
+     - 90.1 ps
+     -
+     - 93.3 ps
+   * - port skew, SS / TT / FF (limit 49.9 ps on ``core_clk``, 200 ps on ``fab_clk``)
+     - 31.1 / 26.7 / 24.0 ps
+     - 6.5 / 10.7 / 13.3 ps
+     - 42.7 ps at SS
+   * - clock pin capacitance, SS
+     - 2.85 fF
+     - 2.57 fF
+     - 18.56 fF
+   * - clock network power on the workload, SS
+     - 4.08 mW, both trees
+     -
+     - not read
 
 Earlier trees
 ~~~~~~~~~~~~~

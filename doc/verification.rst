@@ -172,9 +172,11 @@ The coverage check of runs r19 and r20 leaves four lines and three branches unco
 What was run and what was not
 =============================
 
-Run by the sign-off command in run r19 (commit d72919f), and again in runs
-r20 and r21 at the release commit 4b4c84d with the same results, from the
-RTL, the synthesized netlist and the routed database:
+Run by the sign-off command in run r19 (commit d72919f), again in runs
+r20 and r21 at the release commit 4b4c84d and r24 and r25 at 20348ca, and in
+runs r37 and r38 at the release 1.2 commit 2c0d3c3 (r24 and r37 gave the
+same coverage and mutant figures), from the RTL, the synthesized netlist and
+the routed database:
 
 - the bench, ``test=workload``, ``latency``, ``random``, ``pairing``, ``ahb``
   and ``resets``, and two more runs with other seeds and another ``fab_clk``
@@ -196,8 +198,9 @@ RTL, the synthesized netlist and the routed database:
 Run by the project: the own checks listed above, each with its bad input,
 the read-back of the hand-off views among them (with the single-table models
 of release 1.0 it failed on 31 output bits, run records r09 and r19; the late
-and early models of release 1.1 pass it, run r24); the model's unit
-tests.
+and early models of release 1.1 pass it, run r24, and those of release 1.2,
+run r37), the clock-transition check and the ECO check (both passing in run
+r37); the model's unit tests.
 
 Not run:
 

@@ -4,63 +4,73 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 ![placed design](runs/placed.png)
 
-The picture shows the placed database of run r24, the release 1.1 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/routed.png` shows the routed wires of the same run, and `runs/clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates). The placed and routed pictures were first committed from r19; r20 and r24 drew them again byte for byte (the placed picture by `make image` in r24's clone after r25).
+The picture shows the placed database of run r37, the release 1.2 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/routed.png` shows the routed wires of the same run, and `runs/clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates). The placement is that of releases 1.0 and 1.1, and the placed picture, first committed from r19, was drawn again byte for byte (`make image` in r37's clone after r38); the routed picture and the slew map are r37's, with the tree of release 1.2.
 
-**Release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Main is ahead of both with work toward release 1.2, which is not released and not signed off (see "Toward release 1.2" below): a clock-path transition limit with its own check, a new clock tree, and an ECO stage that reroutes only its own nets. Main's flow has not yet passed `make signoff`. In run r29, a clean run of the tree of commit 8fc4c88, the own check `check_clock_transition` failed with 28 tree pins over the 100 ps limit at SS (worst 150.7 ps). Run r33, a clean run of main's tree (commit 0a13a42), routed it with every clock-tree pin read in `func` inside the limit (worst 95.7 ps at FF), the register clock pins at 50.2 ps at TT and port skew at 31.1 ps; r33 was stopped at its ECO stage, and runs r34 and r35 ran main's new ECO stage on its route (see Open). Release 1.2 is to be built from a clean checkout of main, whose `views/` now hold r35's views. The targets table and the release sections give the figures of the released commits. Release 1.1 keeps the layout of release 1.0 and changes its hand-off timing models: each corner now has a late and an early model, read as the max and min libraries, whose output tables are the routed block's own latest and earliest arrival at the pin, so that the models bound the block by themselves (integration notes, Timing models). The read-back of the views is now an own check and passes. Run r24, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 20348ca with an empty build folder and nothing started by hand, gave SIGNOFF PASS (29 groups, the lock and the rebuild of all seven committed views among them), and all seven own checks passed on its routed database. Run r25, `signoff run signoff/gnf_engine.toml --release` on r24's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. In release 1.1 the clock-tree target of 57 ps at the register clock pins (5% under the 60 ps limit) is not met: the tree change that met it then (run r22, 47.7 ps) broke the port skew limit. r29's tree met it (51.3 ps) and failed the clock-path limit; main's tree meets both on r33's route (see Open).
+**Release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.2 keeps the RTL, outline, floorplan and placement of the earlier releases and changes three things (see "Release 1.2"): a clock-path transition limit of 100 ps on both clocks in the constraints, with its own check on every pin of both trees; a clock tree built to the specification's plan (Clock tree); and an ECO stage that reroutes only the nets that its repair changed, holding every other wire as fixed, with its own check. Run r37, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2c0d3c3 with an empty build folder and nothing started by hand, gave SIGNOFF PASS (29 groups, the lock and the rebuild of all seven committed views among them), and all nine own checks passed on its routed database, `check_clock_transition`, `check_eco` and `check_views` among them. Run r38, `signoff run signoff/gnf_engine.toml --release` on r37's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Every clock-tree pin is inside 100 ps at SS, TT and FF in both modes (worst 95.7 ps at FF), the register clock pins meet the tree's target of 57 ps at TT (50.2 ps), and the port skew is 31.1 ps (limit 49.9 ps). Missed: the 80 ps target at SS on eight buffer inputs (worst 94.6 ps), and the hold-buffer count (2,053 against release 1.1's 1,874); see Open. The targets table and the release sections give the figures of the released commits.
 
 The RTL is frozen from commit 895f572 on. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
-Figures come from run r24 (commit 20348ca, release 1.1) unless named otherwise; the layout is that of release 1.0, and r19, r20 and r24 gave the same layout figures. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
+Figures come from run r37 (commit 2c0d3c3, release 1.2) unless named otherwise; release 1.1's (run r24) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF | +21.2 ps at SS, +198.2 ps at TT, +257.4 ps at FF in `func`; +237.5 ps at SS in `shift` | r24 |
-| Hold | 0 ps at SS, TT and FF | +11.0 ps at SS, +12.4 ps at TT, +6.1 ps at FF, both modes | r24 |
-| Fabric clock | 4.0 ns | met | r24 |
-| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 59.9 ps (0.1 ps of margin; the target is not met, see Open); clock gates 67.4 ps, tree buffer inputs 111.6 ps, SRAM clock pins 24.4 ps | r24, `make clock_pins` |
-| Clock-path transition | 100 ps at every tree pin, SS, TT and FF, both modes (set on main after release 1.1) | release 1.1's tree fails: ten tree buffer inputs over 100 ps, the worst 121.3 ps at SS. r29's tree failed too (150.7 ps at SS). Main's tree, routed in r33, is inside the limit in `func`: worst 94.6 / 93.0 / 95.7 ps at SS / TT / FF, not yet signed off | r24's tables read by `check_clock_transition`; r29; r33 |
-| Clock tree | | mean insertion 344.5 / 256.2 / 207.1 ps at SS / TT / FF, skew 93.3 ps, port skew 42.7 ps (limit 49.9 ps); 1,874 hold buffers | r24 |
-| Signal slew and capacitance | Liberty limits | clean; worst slew 269.3 ps at SS against 320 | r24 |
-| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then ECO whole-block route) | r24 |
-| Timing models | bound the routed block at SS, TT and FF | late and early model per corner; the read-back passes: every output figure lies 0.15 to 2.26 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r24, own check `check_views` |
-| DRC, LVS | clean | DRC clean on 165 of the die's 276 windows (59.8%): the deck judges a sample of 56 windows in each run, and r24's draw and four more (`--seed` 1 to 4) judged 165 together; LVS clean | r24 |
-| Antenna | | the kit has no antenna rules | r24 |
-| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r24 |
-| Power | | 42.6 mW on the workload, 32.0 mW of it the fixed SRAM figures | r24 |
-| Event interval | at most 350 cycles | 350 | r24, bench `test=workload` |
-| Latency | at most 400 cycles | 379 | r24, bench `test=latency` |
-| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 79,273 routed | r24 |
-| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 61.3% routed; die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r24 |
-| SLVT share | at most 25% of cells | 6.87% of routed cells | r24 |
-| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r24 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r24 |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r24 |
-| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r24 |
+| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF | +22.0 ps at SS, +221.2 ps at TT, +280.5 ps at FF in `func` (+21.2, +198.2, +257.4); +217.9 ps at SS in `shift` (+237.5) | r37 |
+| Hold | 0 ps at SS, TT and FF | +24.1 ps at SS, +12.3 ps at TT, +6.2 ps at FF, both modes (+11.0, +12.4, +6.1) | r37 |
+| Fabric clock | 4.0 ns | met | r37 |
+| Clock-path transition | 100 ps at every tree pin, SS, TT and FF, both modes; the tree's target 80 ps at SS | worst 94.6 / 93.0 / 95.7 ps at SS / TT / FF in both modes, 13,299 pins in each (release 1.1's tree: 121.3 ps at SS); 8 buffer inputs over the 80 ps target at SS | r37, `make clock_pins` and own check `check_clock_transition` |
+| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 50.2 ps (59.9); clock gates 23.3 ps, SRAM clock pins 24.4 ps | r37, `make clock_pins` |
+| Clock tree | | mean insertion 330.0 / 258.3 / 217.3 ps at SS / TT / FF (344.5 / 256.2 / 207.1), skew 90.1 ps (93.3), port skew 31.1 ps (42.7; limit 49.9 ps); 2,053 hold buffers (1,874); clock network 4.08 mW of the power | r37 |
+| Signal slew and capacitance | Liberty limits | clean; worst slew 290.5 ps at SS against 320 | r37 |
+| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then an ECO that rerouted only its own 7 nets) | r37 |
+| Timing models | bound the routed block at SS, TT and FF | late and early model per corner; the read-back passes: every output figure lies 0.48 to 1.89 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r37, own check `check_views` |
+| DRC, LVS | clean | DRC clean on 164 of the die's 276 windows (59.4%): the deck judges a sample of 56 windows in each run, and r37's draw and four more (`--seed` 1 to 4) judged 164 together; LVS clean | r37, r36 draws |
+| Antenna | | the kit has no antenna rules | r37 |
+| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r37 |
+| Power | | 43.7 mW on the workload (42.6), 32.0 mW of it the fixed SRAM figures | r37 |
+| Event interval | at most 350 cycles | 350 | r37, bench `test=workload` |
+| Latency | at most 400 cycles | 379 | r37, bench `test=latency` |
+| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 80,141 routed (79,273) | r37 |
+| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 62.4% routed (61.3%); die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r37 |
+| SLVT share | at most 25% of cells | 6.82% of routed cells | r37 |
+| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r37 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r37 |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r37 |
+| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r37 |
 
 ## Closed and open
 
-Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI, the constraints by mode, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, clock trees (SRAM clocks a level early, spread leaves split), routing to GDS with 0 markers, the ECO stage, the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`), the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r20 for release 1.0, r24 for release 1.1), releases 1.0 (r21) and 1.1 (r25), and CI.
+Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI, the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target, double spacing on every net above the leaves), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2), releases 1.0 (r21), 1.1 (r25) and 1.2 (r38), and CI.
 
 Open:
 
-- Release 1.2: not built. Run r29, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 8fc4c88 (the tree of that time), failed the clock-transition check, so its views were not committed and no release run followed. Main's tree (commits 8e46e47 and 0a13a42) was routed whole in run r33, from a clean checkout of 0a13a42, and meets the limit; r33 was stopped at its ECO stage so that the new ECO stage could run on its route (runs r34 and r35, run r33's record). No run of main has yet passed `make signoff`. The views in `views/` are r35's, committed so that a clean run of main can pass the rebuild check; the release is that run, then `signoff run --release` on its build and the DRC draws.
-- The clock-transition limit of 100 ps: main's tree meets it on the routed block, not yet signed off. In r33, read in `func` on the routed database, the worst tree pin is 94.6 ps at SS, 93.0 ps at TT and 95.7 ps at FF (`clkbuf_1_0_0_u_sorter.result_clk_part41/A`, a copy under the sorter's result gate), with 4.3 ps to spare at FF, and the same in `shift`; `check_clock_transition` passes on r35's tables (13,299 pins in both modes at three corners). Release 1.1's tree read 121.3 ps at SS (r24) and r29's 150.7 ps, on the delay buffer that drove twelve leaves over the west third of the die and the buffer beside each node builder gate. Main's tree moves each upper buffer to the middle of the box around its driver and sinks, puts branch buffers under gated branches whose leaves spread over more than 120 um, and copies each buffer above the leaves whose sinks spread over more than 60 um (not behind a clock gate) (runs r30 and r33's records).
-- The tree's targets: in r33 the register clock pins meet 57 ps at TT (50.2 ps, none over), and the port skew is 31.1 ps at SS (limit 49.9 ps, sign-off's `clocks` group on r34's final database). The 80 ps target at SS is missed on eight buffer inputs (four under the sorter's result gate, two under node file gates, two branch buffers; the worst 94.6 ps). Against release 1.1, r33's route takes 2,052 hold buffers (1,874), and its setup at SS is +12.1 ps (+21.2 ps), on three endpoints below release 1.1's figure; commit aa6871d makes the ECO repair such paths (see Toward release 1.2). Clock power was not read.
-- The double-width wire rule cannot be drawn in this kit: the width table of M2 to M7 allows the minimum width and then only widths that cover whole tracks (on M4 0.024 um, then 0.120 um), and the layers are rectangle-only. Run r28 stopped in detailed route under twice the width; five times the width, the next legal one, routed clean on M6 and M7 alone and left rectangle-only markers on M4 (run r28's record). Main sets twice the spacing, which routed clean in r29. Five times the width on M6 and M7 also stops global route on GRT-0229, even with the tree nets alone (run r30's record).
-- GRT-0229, which stopped plan D of run r27 in its first global route, is a fault of the global router: where 17 or more ruled nets find no room on one edge, each is charged 100 times its cost and the sum passes the router's sanity bound (100 times the edge's capacity), so an overflow that it clears otherwise stops the run. The smallest case found and its steps are in run r27's record. Main's tree did not meet it.
-- The ECO stage's route, though it now moves no other wire, still takes about 40 minutes for a few nets: pin access and each iteration of the detailed router walk the whole die (run r35: 2,385 s for seven nets in two iterations at 8 threads).
+- The tree's 80 ps target at SS is missed on eight buffer inputs (worst 94.6 ps at SS, 95.7 ps at FF; run r37's record names them). Six sit on two nets driven by the BUFx24 beside a clock gate: behind the sorter's result gate (eight sinks over 81.6 x 30.8 um) and behind node 2's gate in the node builder (nine sinks over 35.7 x 42.1 um). A buffer fed by a clock gate is not copied, because copied gates' branches arrived up to 53 ps after the free registers (run r31); such a net keeps the span of its gate's sinks. The attempts at the tree's structure are in the records of runs r27 to r35.
+- The hold-buffer count is 2,053 against release 1.1's 1,874. The plan that run r27 chose read 1,787 at global route, but took 2,164 once routed (run r29) and failed the clock-path limit; the released tree took 2,052 after detailed route and 2,053 after its ECO (run r33's record).
+- Hold at TT is +12.3 ps, 0.1 ps under release 1.1's +12.4 ps; the ECO repairs at SS and FF only. Setup in `shift` at SS is +217.9 ps, 19.6 ps under release 1.1's.
+- The double-width wire rule cannot be drawn in this kit: the width table of M2 to M7 allows the minimum width and then only widths that cover whole tracks (on M4 0.024 um, then 0.120 um), and the layers are rectangle-only. Run r28 stopped in detailed route under twice the width; five times the width, the next legal one, routed clean on M6 and M7 alone and left rectangle-only markers on M4 (run r28's record). The tree uses twice the spacing, which routed clean. Five times the width on M6 and M7 also stops global route on GRT-0229, even with the tree nets alone (run r30's record). The sign-off's `routing` group holds ruled nets to the LEF's spacing, not the rule's; the detailed router, which reads the rule, ends at 0 markers.
+- GRT-0229, which stopped plan D of run r27 in its first global route, is a fault of the global router: where 17 or more ruled nets find no room on one edge, each is charged 100 times its cost and the sum passes the router's sanity bound (100 times the edge's capacity), so an overflow that it clears otherwise stops the run. The smallest case found and its steps are in run r27's record. The released tree does not meet it.
+- The ECO stage's route, though it moves no other wire, still takes about 40 minutes for a few nets: pin access and each iteration of the detailed router walk the whole die (r37: 2,553 s of the round's 3,099 s for seven nets, at 8 threads).
+- Detailed routing takes 2.6 hours of a clean run at 8 threads on this machine (r37: 9,408 s, eight iterations to 0 markers; r29's tree took 4,485 s on an earlier machine), and the whole release run 20,942 s (5.8 hours).
+- The clock network's power of release 1.1 was not read, so the two trees are compared by total power only (43.7 against 42.6 mW).
 - Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
 - A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
 
-## Toward release 1.2
+## Release 1.2
 
-Main holds the changes for release 1.2; none is in a signed-off build yet.
+Release 1.2 is commit 2c0d3c3. From a fresh clone of it, next to the locked limits, with an empty build folder:
 
-- Constraints (commit 19c8110): `set_max_transition -clock_path 100` on `core_clk` and `fab_clk`, one tenth of the period, in the flow SDC and so in both sign-off modes. The timer holds that limit but does not check it on a propagated tree, so `make clock_pins` reads the slew at every pin of both trees in `func` and `shift` at SS, TT and FF, and the eighth own check, `check_clock_transition`, fails `make signoff` on any pin over its clock's limit. It fails on release 1.1's tree (ten tree buffer inputs over 100 ps, the worst 121.3 ps at SS) and on its bad input, `tests/cases/clock_transition_over`.
-- ECO (commit 853f5ae): the stage reroutes only the nets its repair changed, with the nets at the pins that DRT-1231 names and at router markers, each route from the pre-route database in a session of its own. On release 1.1's routed database (run r26) it rerouted 19 nets in two attempts (one stopped on DRT-1231) to 0 markers, ended at +31.8 ps of setup at SS where the whole-block route had ended at +21.2 ps, and moved the slack of untouched paths by at most 0.93 ps. At 4 threads the round took as long as the whole-block route at 8 (1,977 s), because each attempt repeats pin access. In r29 it rerouted 107 nets and ended at +25.7 ps of setup at SS and +5.9 ps of hold at FF, but the router moved wires of 389 other nets as well (see Open). Commit cc9a86a holds every other wire during the route: each held net's wire is encoded again with the wire type FIXED, which the detailed router never rips up and writes back untouched, and set back to ROUTED after the route. Commit aa6871d makes a round repair also where setup or hold is inside the repair's margin (20 and 6 ps), not only on a miss. On r33's route (run r35) round 1 added one hold buffer and resized two cells, rerouted their seven nets with 78,655 wires held, changed no other net's wire, left 0 markers, and took setup at SS from +12.1 to +22.0 ps and hold at FF from +5.6 to +6.2 ps; untouched paths moved by at most 0.81 ps. The ninth own check, `check_eco`, fails `make signoff` where a round that routed changed another net's wire or left a marker, and fails on its bad input, `tests/cases/eco_other_nets`.
-- Clock tree (commits 73325e2 and f56f23d; plan in the specification, Clock tree): ICGx4 gates in place of ICGx1, BUFx24 above the leaves, a root buffer beside each clock pin, the leaves of a parent clustered again by place where the builder spread them, and twice the spacing on M4 to M7 for every net above the leaves (commit 5db4e04; twice the width as well did not route, run r28). Run r27 judged eleven plans at global route from release 1.1's stitched database. The plan of f56f23d read there: worst register clock pin 53.5 ps at TT (59.8 ps for release 1.1 at the same stage), port skew 39.3 ps at SS, 1,787 hold buffers (1,868), worst tree pin 104.7 ps at SS on the default-width estimate and 90.2 ps with the rule's resistance halved. No plan met the 80 ps target at SS on the estimate. Routed and signed off in run r29, the same tree read 51.3 ps at the register pins at TT and 38.2 ps of port skew, but 150.7 ps at its worst tree pin at SS (see Open). Commits 8e46e47 and 0a13a42 then moved the upper buffers, added branch buffers under wide gated branches and copies of long upper buffers (see Open); their tree stage balanced the gated branches to within 31.0 ps of the free mean, and global route with repair read +31.3 ps of setup at SS and +10.0 ps of hold at FF (run r32, an estimate).
+- r37: `make signoff SIGNOFF_ARGS=--record` built every stage, the GDS, the clock-pin report and the views, and gave SIGNOFF PASS with 29 groups passed (frozen, antenna, levels and faults have nothing to judge, and record only writes with `--record`) and all nine own checks passed, in 20,942 s at 8 threads. The figures that it wrote to `runs/signoff.csv` are committed with this release's record.
+- r38: then `signoff run signoff/gnf_engine.toml --release` on r37's build gave SIGNOFF PASS under the release bars (30 groups passed, the record among them), in 1,786 s.
+- DRC coverage: r37's own draw and four more (`--seed` 1 to 4, each with its own output folder, on r35's build, whose GDS equals r37's in every record but the dates (the library's and 158 structures' begin records, 954 bytes)) judged 164 of the die's 276 windows together (59.4%), with no violation in any (`scripts/drc_windows.py`).
+
+What changed from release 1.1:
+
+- Constraints (commit 19c8110): `set_max_transition -clock_path 100` on `core_clk` and `fab_clk`, one tenth of the period, in the flow SDC and so in both sign-off modes. The timer holds that limit but does not check it on a propagated tree, so `make clock_pins` reads the slew at every pin of both trees in `func` and `shift` at SS, TT and FF, and the own check `check_clock_transition` fails `make signoff` on any pin over its clock's limit. It fails on release 1.1's tree (ten tree buffer inputs over 100 ps, the worst 121.3 ps at SS) and on its bad input, `tests/cases/clock_transition_over`.
+- Clock tree (plan in the specification, Clock tree): ICGx4 gates in place of ICGx1, BUFx24 above the leaves, a root buffer beside each clock pin, the leaves of a parent clustered again by place where the builder spread them, twice the spacing on M4 to M7 for every net above the leaves, upper buffers moved to the middle of the box around their driver and sinks, branch buffers under gated branches whose leaves spread over 120 um, and copies of each buffer above the leaves whose sinks spread over 60 um (not behind a clock gate). Run r27 judged eleven plans at global route; r29 routed the chosen plan and failed the clock-path limit (150.7 ps at SS); runs r30 to r32 judged the moves, branch buffers and copies; r33 routed the released tree (records of runs r27 to r33).
+- ECO: the stage repairs at SS and FF where setup or hold misses or lies inside the repair's margin (20 and 6 ps), then destroys and reroutes only the nets that the repair added or changed, with those at the pins that DRT-1231 names and at router markers, each route from the pre-route database in a session of its own. During the route every other wire is encoded again with the wire type FIXED, which the detailed router never rips up and writes back untouched, and set back to ROUTED afterwards. In r37, round 1 found setup at SS (+12.1 ps) and hold at FF (+5.6 ps) inside the margins, added one hold buffer and resized two cells, rerouted their seven nets with 78,655 wires held, changed no other net's wire, and left 0 markers; setup at SS went to +22.0 ps and hold at FF to +6.2 ps, and untouched paths moved by at most 0.81 ps. Round 2 passed the database on unchanged. The own check `check_eco` fails `make signoff` where a round that routed changed another net's wire or left a marker, and fails on its bad input, `tests/cases/eco_other_nets`.
+
+The release's views are the files in `views/` of commit 2c0d3c3 (abstract LEF, unchanged from release 1.1; late and early Liberty at SS, TT and FF), written by run r35 (`make views` on r33's build with the ECO of aa6871d) and rebuilt by r37 byte for byte. `make views` writes the rest (netlist, SPEF, the SDC of each mode). The read-back passes on r37's views (every output figure lies 0.48 to 1.89 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps). The clock pins now load the chip with one root buffer input each (`core_clk` 2.85 fF at SS, against 18.56 fF in release 1.1). The records are `runs/r33_tree_routed.rst` (the released tree, routed first, and the ECO of r35) and `runs/r37_release_1_2.rst`. The integration notes (`doc/integration.rst`) and the pin order (`doc/pin_order.rst`, unchanged) go with the views.
 
 ## Release 1.1
 
@@ -120,4 +130,4 @@ Every stage reruns only when the content of one of its inputs changes (`scripts/
 | `scripts/` | stage runner and own checks |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table, records and the sign-off record |
-| `views/` | hand-off views of main's candidate for release 1.2 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r35 (r33's build with the ECO of aa6871d) and committed for the sign-off's rebuild check; not yet read back. Release 1.1's views are those of commit 20348ca |
+| `views/` | hand-off views of release 1.2 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r35 and rebuilt byte for byte by run r37; the read-back passes on them. Release 1.1's views are those of commit 20348ca |
