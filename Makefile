@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: all synth floorplan scan slices pdn gpl place report image clean ci \
-	stitch cts cts_report grt congestion route eco final_report gds views signoff clock_pins
+	stitch cts cts_report grt congestion route eco vt_swap final_report gds views signoff clock_pins
 
 all: report image
 
@@ -99,6 +99,7 @@ clean:
 # the landing check: function and lock, then the flow through global placement
 ci:
 	signoff run signoff/gnf_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/function
+	bash scripts/test_check_vt_swap.sh
 	$(MAKE) gpl
 	signoff run signoff/gnf_engine.toml --early $(BUILD_DIR)/6_gpl.odb -j $(THREADS) --out $(BUILD_DIR)/signoff/early
 	$(PYTHON) scripts/check_floorplan.py --before-stitch $(BUILD_DIR)/6_gpl.odb
@@ -117,7 +118,7 @@ cts: stitch
 
 cts_report: cts
 	$(STAGE) cts_report \
-		--inputs $(COMMON) flow/corners.tcl flow/timing_report.tcl $(BUILD_DIR)/9_cts.odb $(SDC_FILE) \
+		--inputs $(COMMON) flow/corners.tcl flow/flavours.tcl flow/timing_report.tcl $(BUILD_DIR)/9_cts.odb $(SDC_FILE) \
 		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/cts_timing_$(corner).txt) \
 		-- sh -c 'for corner in SS TT FF; do \
 		REPORT_STAGE=cts REPORT_CORNER=$$corner $(OPENROAD) flow/timing_report.tcl || exit 1; done'
@@ -137,18 +138,29 @@ route: grt
 eco: route
 	$(STAGE) eco \
 		--inputs $(COMMON) flow/corners.tcl flow/eco.tcl $(BUILD_DIR)/11_route.odb $(SDC_FILE) \
-		--outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+		--outputs $(BUILD_DIR)/12_eco.odb $(BUILD_DIR)/12_eco.def $(BUILD_DIR)/12_eco.v \
 		-- sh -c 'ECO_STEP=parasitics $(OPENROAD) flow/eco.tcl && \
 		ECO_ROUND=1 $(OPENROAD) flow/eco.tcl && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl'
 
-final_report: eco
+# threshold-voltage recovery on the routed block: cells off the clock trees
+# go to a slower flavour of the same size where timing allows; nothing moves
+vt_swap: eco
+	$(STAGE) vt_swap \
+		--inputs $(COMMON) flow/corners.tcl flow/flavours.tcl flow/vt_swap.tcl $(BUILD_DIR)/12_eco.odb $(SDC_FILE) \
+		constraints/func.sdc constraints/shift.sdc \
+		--outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+		$(BUILD_DIR)/reports/vt_swap.txt $(BUILD_DIR)/reports/vt_swap.tsv $(BUILD_DIR)/reports/vt_swap_modes.txt \
+		-- sh -c 'VT_STEP=parasitics $(OPENROAD) flow/vt_swap.tcl && \
+		VT_STEP=swap $(OPENROAD) flow/vt_swap.tcl && VT_STEP=modes $(OPENROAD) flow/vt_swap.tcl'
+
+final_report: vt_swap
 	$(STAGE) final_report \
-		--inputs $(COMMON) flow/corners.tcl flow/timing_report.tcl $(BUILD_DIR)/final.odb $(SDC_FILE) \
+		--inputs $(COMMON) flow/corners.tcl flow/flavours.tcl flow/timing_report.tcl $(BUILD_DIR)/final.odb $(SDC_FILE) \
 		--outputs $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/final_timing_$(corner).txt) \
 		-- sh -c 'for corner in SS TT FF; do \
 		REPORT_STAGE=final REPORT_CORNER=$$corner $(OPENROAD) flow/timing_report.tcl || exit 1; done'
 
-gds: eco
+gds: vt_swap
 	$(STAGE) gds \
 		--inputs scripts/stream_gds.py scripts/routed_image.py $(BUILD_DIR)/final.def \
 		--outputs $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/routed.png \
@@ -159,9 +171,9 @@ gds: eco
 # SPEF, SDC. The routed figures of the three corners are read side by side, at
 # four threads each.
 VIEW_ARRIVAL_THREADS := 4
-views: eco final_report
+views: vt_swap final_report
 	$(STAGE) views \
-		--inputs $(COMMON) flow/corners.tcl flow/final_corner.tcl flow/views.tcl flow/view_arrivals.tcl flow/views_arrival.sdc \
+		--inputs $(COMMON) flow/corners.tcl flow/flavours.tcl flow/final_corner.tcl flow/views.tcl flow/view_arrivals.tcl flow/views_arrival.sdc \
 		scripts/bound_views.py $(BUILD_DIR)/final.odb \
 		constraints/gnf_engine.sdc constraints/func.sdc constraints/shift.sdc \
 		$(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \
@@ -185,9 +197,9 @@ views: eco final_report
 # slew at every pin of the clock trees and the clock-path limit of each clock,
 # at each corner in each mode
 CLOCK_PIN_TABLES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD_DIR)/reports/clock_pins_$(mode)_$(corner).tsv))
-clock_pins: eco final_report
+clock_pins: vt_swap final_report
 	$(STAGE) clock_pins \
-		--inputs $(COMMON) flow/corners.tcl flow/final_corner.tcl flow/clock_pins.tcl scripts/clock_pins.py \
+		--inputs $(COMMON) flow/corners.tcl flow/flavours.tcl flow/final_corner.tcl flow/clock_pins.tcl scripts/clock_pins.py \
 		scripts/clock_slew_image.py scripts/layout_image.py $(BUILD_DIR)/final.odb \
 		constraints/gnf_engine.sdc constraints/func.sdc constraints/shift.sdc \
 		$(foreach corner,SS TT FF,$(BUILD_DIR)/final_$(corner).spef) \

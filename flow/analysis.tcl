@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir flavours.tcl]
 
 # One corner a session, timed in the functional mode on the routed database
 # with the extraction of that corner.

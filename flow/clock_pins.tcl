@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir flavours.tcl]
 source [file join $flow_dir final_corner.tcl]
 
 # Slew at every pin of both clock trees of the routed block at one corner in

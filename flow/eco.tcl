@@ -21,7 +21,7 @@ switch -- $round {
     2 {
         set input_odb [file join $build_dir eco1.odb]
         set input_spef [file join $build_dir eco1.spef]
-        set output final
+        set output 12_eco
     }
     default {
         fail "ECO_ROUND must be 1 or 2, not $round"
@@ -179,9 +179,9 @@ proc reroute_globally {nets} {
 proc write_outputs {} {
     global output build_dir
     save_database $output.odb
-    if {$output eq "final"} {
-        write_def [file join $build_dir final.def]
-        write_verilog [file join $build_dir final.v]
+    if {$output eq "12_eco"} {
+        write_def [file join $build_dir 12_eco.def]
+        write_verilog [file join $build_dir 12_eco.v]
     }
 }
 

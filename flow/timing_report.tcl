@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir flavours.tcl]
 
 # One corner a session, so that no figure mixes two corners. The routed
 # design is extracted with the platform's rules, the clock tree database is

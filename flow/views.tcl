@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir corners.tcl]
+source [file join $flow_dir flavours.tcl]
 source [file join $flow_dir final_corner.tcl]
 
 # Hand-off views of the routed block, one corner a session. With several
@@ -108,6 +109,7 @@ if {$corner eq "TT"} {
         set channel [open $script w]
         puts $channel "source [file join $flow_dir common.tcl]"
         puts $channel "source [file join $flow_dir corners.tcl]"
+        puts $channel "source [file join $flow_dir flavours.tcl]"
         puts $channel "open_corners [file join $build_dir final.odb] TT"
         puts $channel "set ::clock_tree_built 1"
         puts $channel "set sdc_file [file join $project_dir constraints $mode.sdc]"

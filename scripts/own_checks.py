@@ -49,6 +49,8 @@ def main():
         ("check_clock_transition", [sys.executable, "scripts/clock_pins.py", "--reports", str(build / "reports"), "--check"]),
         # each ECO round that routed moved no wire of a net it was not asked to route
         ("check_eco", [sys.executable, "scripts/check_eco.py", "--reports", str(build / "reports")]),
+        # the threshold-voltage swap moved no cell and no wire, and changed masters only between flavours
+        ("check_vt_swap", [sys.executable, "scripts/check_vt_swap.py", str(build / "12_eco.def"), str(build / "final.def")]),
     ]
 
     pending = pending_keys()

@@ -711,6 +711,7 @@ def main():
         routed_out = arguments.build / f"routed_{corner}.tsv"
         routed_script.write_text(
             f"source {PROJECT / 'flow' / 'common.tcl'}\nsource {PROJECT / 'flow' / 'corners.tcl'}\n"
+            f"source {PROJECT / 'flow' / 'flavours.tcl'}\n"
             f"open_corners {arguments.odb.resolve()} {{{corner}}}\nread_sdc {sdc}\n"
             f"set ::readback_spef {spef.resolve()}\nset ::readback_loads {{{loads}}}\n"
             f"set ::readback_out {routed_out}\nsource {query}\n")

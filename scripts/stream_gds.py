@@ -10,9 +10,9 @@ import klayout.db as db
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 SRAM_MACROS = ["fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x256"]
-CELL_GDS = [PLATFORM / "gds" / f"asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("L", "SL")]
+CELL_GDS = [PLATFORM / "gds" / f"asap7sc7p5t_28_{vt}_220121a.gds" for vt in ("R", "L", "SL")]
 LEFS = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"] + \
-    [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")] + \
+    [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + \
     [PLATFORM / "lef" / f"{macro}.lef" for macro in SRAM_MACROS]
 
 
