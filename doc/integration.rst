@@ -101,7 +101,7 @@ typical-only fakeram7 views, so they are estimates.
      - 229.500 x 114.750 um (frozen at the RTL freeze)
      - specification
    * - power on the workload at SS
-     - 43.7 mW, of which 32.0 mW are the fixed SRAM figures and 4.08 mW the clock network
+     - 43.7 mW, of which 32.0 mW are the SRAMs (15.0 mW fixed figures on top of 17.0 mW from their views), 4.08 mW the clock network and 2.24 mW leakage (0.77 mW of it the SRAMs')
      - r37
    * - supply current at SS, 0.63 V
      - 69 mA an engine, 0.97 A for fourteen

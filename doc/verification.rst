@@ -78,7 +78,8 @@ Layout checks
 ``make signoff`` runs the project's own checks after the sign-off command
 (``scripts/own_checks.py``). Each is shown failing on a damaged copy of a
 database, of the RTL, of the clock-pin tables or of the ECO reports, written
-by the ``damage.py`` of its case folder.
+by the ``damage.py`` of its case folder, and the swap check on small DEF
+pairs kept in its case folders.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +111,9 @@ by the ``damage.py`` of its case folder.
    * - ``check_eco.py`` (``check_eco``)
      - each ECO round either passed its database on unchanged (with no router marker in it) or, after its route, held at least one wire as fixed, left no router marker and changed the wire of no net outside its own list; a missing report or an unread line also fails
      - ``eco_other_nets``: three nets reported as moved by the router in the first round that routed, in a copy of the two round reports
+   * - ``check_vt_swap.py`` (``check_vt_swap``)
+     - the threshold-voltage swap against the ECO's DEF: the same instances, each in the same place and orientation, the same wiring and connections of every net, the same header items, and every changed master a twin of its old one in another flavour with the same size, pins, pin shapes and obstructions (the flavour's own implant aside) in the platform's LEFs; a missing file or master, or an unread line or section, also fails
+     - ``vt_swap_bad``: six small DEF pairs cut from release 1.2's final DEF, each with one fault (a moved cell, a flipped cell, a changed wire, a removed cell, INVx1 to INVx2, NAND2x1 to NOR2x1); ``vt_swap_good`` passes. ``scripts/test_check_vt_swap.sh`` runs all seven pairs in ``make ci``
 
 In CI the floorplan check runs on the globally placed database with
 ``--before-stitch``, which reports the chains as not judged, because they are

@@ -222,6 +222,9 @@ proc kind_of {inst} {
     return logic
 }
 
+if {[sta::max_slew_violation_count] > 0} {
+    fail "[file tail $input_odb] has slew violations before the swap"
+}
 set worst_before [corner_worst]
 set hold_keep 0.0
 foreach corner $::loaded_corners {
@@ -282,6 +285,60 @@ proc violations {} {
         }
     }
     return $found
+}
+
+# Pins over their Liberty slew limit at any loaded corner. A slower flavour
+# drives its net with a slower edge, so a swap can break a limit that the
+# path slacks do not show (run r39: three pins at SS, 352 ps against 320).
+proc slew_violators {} {
+    if {[sta::max_slew_violation_count] == 0} {
+        return {}
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match "*VIOLATED*" $line] && [regexp {^\s*(\S+)\s} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        fail "the timer counts slew violations, but its report names no pin"
+    }
+    return [lsort -unique $pins]
+}
+
+# the cells that drive a pin's net, and those that drive their inputs
+proc slew_suspects {pin} {
+    set slash [string last / $pin]
+    set key [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || ![dict exists $::instances $key]} {
+        return {}
+    }
+    set iterm [[dict get $::instances $key] findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return {}
+    }
+    set names {}
+    foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set inst [$other getInst]
+        lappend names [$inst getName]
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            foreach upstream [[$input getNet] getITerms] {
+                if {[$upstream isOutputSignal]} {
+                    lappend names [[$upstream getInst] getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
 }
 
 # Swapped cells that can have moved a path: those on it and, for hold, the
@@ -352,7 +409,8 @@ proc culprits {pins side} {
 proc settle {label} {
     for {set round 1} {$round <= 20} {incr round} {
         set found [violations]
-        if {![llength $found]} {
+        set slews [slew_violators]
+        if {![llength $found] && ![llength $slews]} {
             return
         }
         set undo {}
@@ -362,13 +420,21 @@ proc settle {label} {
             dict incr counts "$corner [expr {$side eq "max" ? "setup" : "hold"}]"
             lappend undo {*}[culprits $pins $side]
         }
+        foreach pin $slews {
+            dict incr counts slew
+            foreach name [slew_suspects $pin] {
+                if {[dict exists $::original $name]} {
+                    lappend undo $name
+                }
+            }
+        }
         set undo [lsort -unique $undo]
         if {![llength $undo]} {
             foreach violation [lrange $found 0 9] {
                 lassign $violation corner side slack pins
                 puts [format "  %s %s %.2f ps: %s" $corner $side $slack [join $pins " "]]
             }
-            fail "$label: [llength $found] endpoints under their limits with no swapped cell near their paths"
+            fail "$label: [llength $found] endpoints and [llength $slews] slews over their limits with no swapped cell near them"
         }
         foreach name $undo {
             [$::block findInst $name] swapMaster [dict get $::original $name]
@@ -424,8 +490,10 @@ foreach suffix {R L} {
 
 # Then one cell at a time, until no cell qualifies. A swap stands when every
 # pin whose paths it can change keeps the setup margin, and keeps its hold
-# slack or at least the worst hold of any corner before the swap. A cell
-# whose single swap the endpoint check took back is not tried again. Swaps
+# slack or at least the worst hold of any corner before the swap. Slew limits
+# are checked once a pass, since the timer's count takes half a second. A
+# cell whose single swap the check after its pass took back is not tried
+# again. Swaps
 # only take setup slack away, so a cell that missed setup can qualify in a
 # later pass only once swaps have been taken back; one that missed hold is
 # tried again, since slower cells ahead of it may have raised its hold.
@@ -484,8 +552,8 @@ while {1} {
         break
     }
 }
-if {[llength [violations]]} {
-    fail "endpoints under their limits after the last pass"
+if {[llength [violations]] || [sta::max_slew_violation_count] > 0} {
+    fail "endpoints or slews over their limits after the last pass"
 }
 set worst_after [corner_worst]
 

@@ -44,8 +44,10 @@ Stages of r33
      - 9,834
      - markers 44,772, 9,125, 7,142, 380, 71, 20, 6, 6, then 0 after iteration 8
 
-The route took more than twice r29's 4,485 s at the same thread count on
-this machine. Every stage up to global route gave the figures of run r32, and
+The route took more than twice r29's 4,485 s at the same thread count. r29
+ran on the machine that was replaced during r32, but the machines route at
+about the same speed (run r40), and the time comes from the tree's wire rule
+(runs r41 and r42). Every stage up to global route gave the figures of run r32, and
 the tree stage a database byte for byte equal to r32's.
 
 The routed tree
