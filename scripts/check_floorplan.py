@@ -20,7 +20,8 @@ ASPECT_TOLERANCE = 0.005
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 POWER_PIN_LAYER = "M9"
-SCAN_MASTER = "SDFHx1_ASAP7_75t_L"
+# the scan flip-flop in any threshold flavour, since the recovery stage swaps registers to RVT
+SCAN_MASTER = re.compile(r"^SDFHx1_ASAP7_75t_(L|SL|R)$")
 CHAINS = 16
 FABRIC_CHAIN = 15
 RESET_SYNCHRONIZERS = ("u_core_reset.", "u_fab_reset.")
@@ -370,7 +371,7 @@ def check_scan(report, block, before_stitch=False):
         master = inst.getMaster()
         if master.isBlock() or not master.isSequential() or master.getName().startswith("ICG"):
             continue
-        if master.getName() == SCAN_MASTER:
+        if SCAN_MASTER.match(master.getName()):
             flops.append(inst)
         elif inst.getName().startswith(RESET_SYNCHRONIZERS) or re.search(FIRST_STAGE, inst.getName()):
             kept.append(inst)
