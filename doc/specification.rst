@@ -45,7 +45,9 @@ Targets
    * - Routing
      - signals on M1 to M7, M8 and M9 for power only
    * - Threshold voltage
-     - LVT, with SLVT on at most 25% of cells
+     - LVT and SLVT from the repair stages, SLVT on at most 25% of cells; after the ECO, RVT wherever timing allows (Power)
+   * - Power
+     - judged at SS on the workload; leakage at most half of release 1.2's (1.118 mW), and the total below release 1.2's by at least the leakage saved
    * - Static IR drop
      - under 3% per rail, with 4 mW per 64x256, 2 mW per 128x64 and 1.5 mW per 256x32 macro
 
@@ -581,27 +583,27 @@ object by its place in the tree rather than by name.
    * - root
      - one BUFx24 3 um inside each clock pin
      - the root wire to the top of the tree (about 110 um for ``core_clk``)
-     - double spacing
+     - default
    * - trunk
      - BUFx24 at the branch points of an H-tree over the register region, at most 40 um apart, halving the region alternately across and along the die
      - the next trunk level, the builder's delay buffers and the clock gates
-     - double spacing
+     - default
    * - delay buffers
      - BUFx24, placed by the builder and then moved to the middle of the box around their driver and sinks
      - gated branches, whose arrival they balance against the free registers
-     - double spacing
+     - default
    * - clock gates
      - ICGx4 (100 on ``core_clk``, one on ``fab_clk``), each near its enable logic
      - a BUFx24 beside the gate, which starts an H-tree of the branch
-     - double spacing
+     - default
    * - copies of long upper buffers
      - a copy of the same size as the buffer, at the middle of its part
      - part of the sinks of a buffer fed by another buffer whose sinks spread over more than 60 um, halved along the longer side until each part spans at most 60 um
-     - double spacing
+     - default
    * - branch buffers
      - BUFx24 at the centre of up to 14 fF of leaf inputs within 40 um
      - leaves of a branch whose new leaves would load their parent with more than 14 fF, or spread over more than 120 um
-     - double spacing
+     - default
    * - leaves
      - BUFx8 or BUFx24, at the centre of their registers
      - at most 16 registers within 25 um
@@ -645,20 +647,14 @@ Routed alone as a ranking, the tree nets of the moved and copied tree read
 at most 63.0 ps at SS, against 75.2 ps with the moves and branch buffers
 only and 105.3 ps for the tree of run r29 (run r32's record).
 
-The double rule is twice the spacing on M4 to M7. It is set on every tree
-net that drives no register or SRAM pin, and on the root nets, once the tree
-is built and repaired, because the builder's own rule stops
-``repair_timing`` (ODB-0445) and global route (GRT-0183) on this platform.
-Leaf nets span at most 25 um and keep the default rule. The rule has no
-wider wire, because twice the width is not a legal width in this kit: the
-width table of M2 to M7 allows the minimum width and then only widths that
-cover whole tracks (on M4 0.024 um, then 0.120 um; on M6 0.032 um, then
-0.160 um). M2 to M7 are also rectangle-only layers. The tree nets of run
-r28, routed alone, kept 2,995 rectangle-only markers on M4 and M5 after two
-router iterations with twice the width and spacing, and none with twice the
-spacing only. Five times the width on M4 to M7 kept 156 such markers after
-six iterations; on M6 and M7 alone it routed clean, but the tree nets run
-mostly on M4 and M5 (run r28's record gives both trials).
+Every tree net keeps the default wire rule. Release 1.2 gave the nets
+above the leaves and the root nets twice the spacing on M4 to M7 (twice the
+width is not a legal width in this kit, and M2 to M7 are rectangle-only).
+That rule made each detailed-route iteration about three times slower and
+added a quarter more router markers, most of them on M4 to M7 (runs r40 to
+r42). Routed without it, the same tree read 85.9 ps at worst at SS, 52.0 ps
+at the register clock pins at TT and 37.9 ps of port skew (run r46), against
+94.6, 50.2 and 31.1 ps with it (run r37).
 
 The SRAM clock pins are driven one tree level above the registers' leaves,
 so each macro takes its clock ahead of the registers that feed it. This
@@ -704,6 +700,13 @@ buffer inputs, six of them on two nets that the buffer beside a clock gate
 drives (behind the sorter's result gate and node 2's gate), since a buffer
 fed by a gate is not copied; run r37's record names all eight. The tree of
 run r29, the plan before the moves and copies, read 150.7 ps at SS.
+
+Routed without the double-spacing rule (run r46, main's candidate for
+release 1.3), the worst pin reads 85.9, 82.5 and 84.8 ps at SS, TT and FF,
+and the register clock pins 52.0 ps at TT. The 80 ps target at SS is then
+missed on 18 buffer inputs instead of eight, all between 80.2 and 85.9 ps:
+node-file leaf parents behind the group gates, the sorter's result gate and
+the upper buffers of the ``fab_clk`` register tree.
 
 Skew
 ~~~~
@@ -773,6 +776,244 @@ and their worst tree buffer input 121.3 ps at SS. A lower split threshold
 (run r14) and a split at the leaf's own level (run r22) met 57 ps at the
 register pins but broke the port skew limit. Run r27 judged eleven plans for
 the present tree at global route, and gives their figures.
+
+Power
+=====
+
+Power is judged at SS on the testbench's ``workload`` test (30 events in
+10,450 cycles, one event every 350 cycles, ``core_clk`` at 0.998 ns and
+``fab_clk`` at 4 ns), with the extracted parasitics of the routed block. The
+total is the sum over the instances plus a fixed figure for each SRAM (4.0 mW
+for a 64x256, 2.0 mW for a 128x64 and 1.5 mW for a 256x32 macro, 15.0 mW for
+the six). The fixed figures come on top of the SRAMs' own fakeram7 Liberty
+power, so the SRAMs are counted twice, and both parts rest on typical-only
+views: every power figure here is an estimate. Leakage, internal and switching
+power are the instance sums without the fixed figures.
+
+The tables below were printed by ``scripts/power_breakdown.py`` from the power
+report of the sign-off run and the cell kinds that ``flow/power_kinds.tcl``
+reads from the routed database. The TT column comes from the sign-off's power
+group run at TT on the same layout and workload, for reference only.
+
+Release 1.2
+-----------
+
+Release 1.2 (run r37) takes 43.73 mW at SS, 2.24 mW of it leakage. The SRAMs
+take 32.02 mW (17.02 mW from their views, 0.77 mW of it leakage, and the
+15.0 mW fixed figures). The standard cells take 11.71 mW, 1.46 mW of it
+leakage.
+
+.. list-table:: Power by kind of cell, release 1.2
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Leakage SS (mW)
+     - Total SS (mW)
+     - Leakage TT (mW)
+     - Total TT (mW)
+   * - registers
+     - 11,352
+     - 0.278
+     - 4.210
+     - 0.032
+     - 4.832
+   * - clock tree buffers (root, upper, leaf, SRAM), dummy loads
+     - 1,840
+     - 0.157
+     - 4.038
+     - 0.015
+     - 4.777
+   * - clock gates
+     - 101
+     - 0.005
+     - 0.046
+     - 0.000
+     - 0.041
+   * - hold buffers
+     - 2,053
+     - 0.020
+     - 0.031
+     - 0.002
+     - 0.016
+   * - other combinational cells
+     - 64,795
+     - 1.003
+     - 3.383
+     - 0.122
+     - 3.000
+   * - SRAMs, views
+     - 6
+     - 0.773
+     - 17.020
+     - 0.773
+     - 17.020
+   * - SRAMs, fixed figures
+     - 6
+     -
+     - 15.000
+     -
+     - 15.000
+   * - total
+     - 80,147
+     - 2.237
+     - 43.728
+     - 0.945
+     - 44.686
+
+Taps and fillers (262,809 cells) have no power in the views. By flavour, the
+LVT cells take 1.098 mW of leakage at SS and the 5,467 SLVT cells 0.365 mW,
+a quarter of the standard cells' leakage from 7% of them. No cell is RVT.
+
+.. list-table:: Standard-cell power by unit at SS, release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Leakage (mW)
+     - Total (mW)
+   * - ``u_mac_array``
+     - 32,410
+     - 0.569
+     - 5.304
+   * - ``u_node_file``
+     - 14,955
+     - 0.258
+     - 1.242
+   * - ``u_edge_gather``
+     - 11,754
+     - 0.202
+     - 0.932
+   * - ``u_edge_finder``
+     - 4,517
+     - 0.075
+     - 0.535
+   * - ``u_node_builder``
+     - 2,600
+     - 0.079
+     - 0.378
+   * - ``u_weight_fetch``
+     - 5,217
+     - 0.083
+     - 0.344
+   * - ``u_sorter``
+     - 2,722
+     - 0.056
+     - 0.254
+   * - stub inputs, configuration, sequencer, AHB, resets
+     - 5,229
+     - 0.114
+     - 0.760
+   * - shared clock tree and nets
+     - 737
+     - 0.029
+     - 1.958
+
+A cell without a unit in its name takes the unit of the named cells that its
+output reaches first, or else of those that drive it. The 737 cells left are
+the shared upper clock tree, leaf buffers whose registers lie in several
+units, and the reset and scan-enable distribution.
+
+Of the 11,352 register clock pins, 7,964 (70.2%) lie behind one of the 101
+clock gates. No gate is enabled in more than 13.8% of the workload's cycles
+(``u_edge_finder.u_capture_gate``), and most in under 2%, so the gated
+registers take 0.41 mW. The 3,388 free-running registers take 3.80 mW, nine
+tenths of the register power, and 1,792 of them are the MAC lanes' operand,
+weight, product and accumulator registers.
+
+Threshold-voltage recovery
+--------------------------
+
+The repair stages build every path from LVT and SLVT cells, including the
+many with over 200 ps of slack at SS. After the ECO, ``flow/vt_swap.tcl``
+swaps cells of the routed block to a slower flavour of the same function and
+size (SLVT to LVT to RVT). The three flavours share each cell's footprint,
+pins and routing, so the swap moves no cell and no wire and needs only a new
+GDS. In the kit's SS views a DFFHQNx1 leaks 131 nW in SLVT, 20.6 nW in LVT and
+3.1 nW in RVT.
+
+The stage reads the ECO's database with the RVT views beside the others and
+its own extraction, with SS, TT and FF loaded and the flow's constraints. The
+cells of the clock trees (root, upper, leaf and SRAM clock buffers, clock
+gates and the builder's dummy loads) keep their flavour, because it sets
+insertion and skew. Registers, hold buffers and all other cells may swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - Setup at every endpoint, every corner
+     - at least 20 ps, the ECO's setup margin
+   * - Hold, each corner
+     - the worst endpoint not below its value before the swap
+   * - Order
+     - most setup slack through the cell first, straight to RVT in batches, then SLVT to LVT, then one cell at a time until no cell qualifies
+   * - A single swap stands
+     - every pin whose paths it can change (the cell's own, the drivers of its inputs, and for a register the registers on its clock net) keeps 20 ps of setup, and keeps its hold slack or at least the worst hold of any corner before the swap
+   * - A miss after a batch
+     - the swaps on the path are taken back (for hold, also those on its nets and clock nets)
+
+The stage then reads setup at SS in each sign-off mode in a session of its
+own and fails under 20 ps. It writes its swap list (``reports/vt_swap.tsv``)
+and a summary (``reports/vt_swap.txt``). The own check ``check_vt_swap``
+compares the stage's DEF with the ECO's: every instance in the same place
+and orientation, every net's wiring the same, every changed master a twin of
+the same size, pins and pin shapes in another flavour, and no cell added or
+removed. The clock-pin tables are read after the swap.
+
+Further savings
+---------------
+
+The breakdown points at clock gating in the RTL more than at the cells. The
+estimates below are for a later job. They were made at SS on release 1.2's
+layout in the sign-off's own power setting, with the workload's activity and
+each group's clock pins and leaf buffers given its enable's duty. They leave
+out the new gates' own power (0.45 uW each at SS) and any change to the tree,
+hold buffers or timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers or cells
+     - Enable and its duty on the workload
+     - Saving at SS (mW)
+   * - gate each SRAM's clock with its chip enable
+     - the six fakeram7 macros
+     - ``ce_in``, high 13.6% (templates), 1.0% and 0.9% (stub buffers), 4.1% (weights)
+     - 15.25
+   * - gate the MAC lane pipeline
+     - 1,792 operand, weight, product and accumulator registers, with 110 leaf buffers
+     - the lanes' step valid (``u_sequencer.stage_valid_q[3]``), 23.8%
+     - 1.95
+   * - gate the node file operand registers
+     - 176 (``operand_q``, ``slot_raw_q``)
+     - the same step valid, one stage earlier, 23.8%
+     - 0.17
+   * - gate the edge gather messages and sums
+     - 224 message and 96 sum registers
+     - ``token_valid_q`` and ``message_valid_q``, 8.7%
+     - 0.30
+   * - gate quiet free-running banks
+     - 614 registers in 35 groups whose busiest bit changes in under 2% of the cycles
+     - the rate at which any bit changes
+     - 0.58
+   * - smaller signal buffers off the critical paths
+     - 935 buffers of drive 4 and up to BUFx2, at least 150 ps of setup slack before and 100 ps after
+     -
+     - 0.04
+
+The SRAM item rests on the fakeram7 view, which charges 1.345 pJ at the clock
+pin on every edge whatever the chip enable does (2.70 mW per macro); a
+compiled SRAM normally gates its own clock, so the saving may not exist in
+silicon, and the 15.0 mW of fixed figures stays either way. Gating an SRAM's
+clock also moves its arrival, which the tree plan sets one stage ahead of the
+registers. The lane item scales with the idle share: at the worst event of
+the schedule (about 240 of 350 cycles busy) it falls to about 0.8 mW. No
+existing clock gate is enabled in more than 13.8% of the cycles, so none is
+a candidate for removal. Buffer resizing moves cells and reroutes their
+nets, and at 0.04 mW it is not worth an ECO.
 
 Floorplan
 =========

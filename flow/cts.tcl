@@ -787,27 +787,8 @@ puts $report ""
 puts $report [join $balance_log \n]
 close $report
 
-# wire rule of the upper levels
-# Every tree net that drives no register or SRAM, and the root nets, is
-# routed at twice the spacing on M4 to M7. Twice the width as well did not
-# route: M2 to M7 are rectangle-only layers, and a double-width wire meeting
-# a via of the default width leaves shapes that are not rectangles. In run
-# r28 the first three router iterations ended at 61,590, 17,512 and 14,726
-# markers, 3,267 of them rectangle-only on M4 and M5, and the clock nets
-# routed alone kept 2,995 such markers after two iterations, against none
-# with twice the spacing only.
-create_ndr -name clock_double -spacing {M4:M7 *2}
-set rule [$block findNonDefaultRule clock_double]
-set ruled 0
-foreach net [$block getNets] {
-    if {[$net getName] ni {core_clk fab_clk} && [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    if {[$net getName] in {core_clk fab_clk} || [llength [upper_sinks $net]]} {
-        $net setNonDefaultRule $rule
-        incr ruled
-    }
-}
-puts "clock nets on the double rule: $ruled"
-
+# The upper nets keep the default wire rule. Twice the spacing on M4 to M7
+# made every detailed-route iteration about three times slower (runs r40 to
+# r42), and the tree routed without it read 85.9 ps at worst at SS, against
+# 94.6 ps with it (runs r37 and r46).
 save_database 9_cts.odb

@@ -377,5 +377,51 @@ placement.
      - DRC and LVS clean
      - 62.4% utilization
 
+   * - r39, in :doc:`r39_vt_swap`
+     - 5e76a9d on a copy of r37's build
+     - ``make eco`` then ``make signoff``: ECO equal to r37's; threshold-voltage swap (72,323 cells to RVT); SIGNOFF FAIL on three slew limits at SS, the rebuild check (release 1.2's views) and the record; own checks 8 of 9 (check_floorplan did not yet take RVT scan flip-flops)
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.9 (FF)
+     - 0
+     - DRC and LVS clean
+     - 62.4% utilization
+   * - :doc:`r40_route_time`
+     - 20348ca, release 1.1 rebuilt to global route
+     - ``flow/route_read.tcl`` at 8 threads: detailed route in 1,821 s (r24: 1,720 s), the same markers as r24
+     -
+     -
+     -
+     - 0 markers
+     -
+     -
+   * - r41, r42, in :doc:`r40_route_time`
+     - r37's global route
+     - iteration 0 with the tree's rule (44,772 markers) and with it taken off (33,302)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r43, in :doc:`r39_vt_swap`
+     - 2c0d3c3, r37's layout
+     - the sign-off's power group at TT (limits copy with ``corner = "TT"``, in a scratch clone): 44.69 mW, leakage 0.945 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r44, in :doc:`r39_vt_swap`
+     - drafts of ``flow/vt_swap.tcl`` on r37's ECO database
+     - five trial sessions, each stopped on a fault that the next draft mended
+     -
+     -
+     -
+     -
+     -
+     -
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

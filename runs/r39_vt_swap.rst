@@ -99,6 +99,16 @@ sign-off mode times a path from those ports (case analysis holds them), and
 the stage's own check of each mode at SS in a session of its own reads
 +20.0 ps in ``func`` and +115.6 ps in ``shift``.
 
+r43: power at TT
+================
+
+The specification judges power at SS. For reference, run r43 ran the
+sign-off's power group alone at TT on r37's layout, in a scratch clone whose
+limits file named ``corner = "TT"`` under ``[power]``, with an output folder of
+its own (431 s). It read 44.69 mW on the same workload, 0.945 mW of it
+leakage (0.773 mW the SRAMs'), against 43.73 and 2.237 mW at SS. Its activity
+file equals r37's byte for byte.
+
 Power at SS
 ===========
 
