@@ -217,3 +217,31 @@ not met (README, Open).
      - serious
      - The stage reroutes only the nets its repair changed, adding the nets at pins that DRT-1231 names and at router markers, each attempt from the pre-route database in a session of its own. Every other wire is held as fixed during the route.
      - run r26 on release 1.1's routed database (19 nets, untouched paths within 0.93 ps); run r29 (107 nets rerouted, but the router moved wires of 389 other nets); run r35 with every other wire held as fixed (7 nets rerouted, no other wire changed, untouched paths within 0.81 ps); own check ``check_eco`` and its failure on ``tests/cases/eco_other_nets``; release run r37, whose ECO rerouted only its own seven nets with every other wire held (no other wire changed, 0 markers, untouched paths within 0.81 ps, 2,553 s of route)
+
+Release 1.2 hand-off
+====================
+
+Items found by reading the release 1.2 hand-off (commit 2c0d3c3: the README,
+the records of runs r33 and r37, ``runs/signoff.csv``, the flow scripts and
+the constraints), although it passes sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1. Power was known only as a total (43.7 mW at SS on the workload, 4.08 mW of it the clock network). Leakage, internal and switching power and the shares of registers, logic, hold buffers and the tree were not read, and the specification had no power section. The README read the SRAMs' 32.0 mW as their fixed figures, where 15.0 mW are fixed and 17.0 mW come from their views.
+     - minor
+     - The specification's Power section gives the power of release 1.2 by kind of cell, unit and flavour at SS, with TT beside it, and the register clock gating on the workload. ``flow/power_kinds.tcl`` classifies every instance of a routed database by query and ``scripts/power_breakdown.py`` prints the tables from a sign-off power report; each fails on a missing or cut input and on an instance that it cannot classify.
+     - r37's power report (SS); run r43, the sign-off's power group at TT on r37's layout; both scripts shown failing on bad inputs (a truncated instance table, a kinds table without the hold buffers, an unclassified clock gate)
+   * - P2. No cell was RVT: the flow loaded no RVT view, so every path, the many with over 200 ps of slack among them, was built of LVT, with 5,467 SLVT cells (6.82%). SLVT took a quarter of the standard cells' leakage.
+     - serious
+     - A threshold-voltage recovery stage after the ECO (``flow/vt_swap.tcl``, rules in the specification, Power) swaps cells off the clock trees to RVT, or SLVT to LVT, where every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit is broken. The own check ``check_vt_swap`` compares its DEF with the ECO's.
+     - runs r44 (trials), r39 (the stage on release 1.2's tree: leakage 1.222 mW against 2.237 mW, three slew misses found by sign-off, then mended) and r46; own check ``check_vt_swap`` and its failures on the six pairs of ``tests/cases/vt_swap_bad``
+   * - P3. A clean release run took 5.8 hours, 2.6 of them in detailed route, against 1,720 s of detailed route for release 1.1. The cause was not recorded, and the README and r33's record disagreed on where r29's route had run.
+     - serious
+     - The cause was read, not swept: release 1.1 routed again on this machine, and iteration 0 of release 1.2's guides with the rule and with it taken off. The double-spacing rule on the 622 upper tree nets made each router iteration about three times slower. Main drops the rule; the tree keeps every figure that the job asked for without it. The README and r33's record now say where r29 ran and that the machine is not the cause.
+     - runs r40 to r42 (release 1.1 routed again on this machine in 1,821 s; iteration 0 of release 1.2's guides with and without the rule: 44,772 and 33,302 markers, the CPU time falling to release 1.1's); run r46 (the candidate without the rule: detailed route 1,552 s, worst tree pin 85.9 ps at SS, register clock pins 52.0 ps at TT, port skew 37.9 ps)
