@@ -1,8 +1,11 @@
-# liberty of one corner: SS, TT or FF, LVT and SLVT, with the fakeram views
+# liberty of one corner: SS, TT or FF, in each flavour below, with the fakeram views
+# The repair stages load LVT and SLVT only, so that no repair can pick RVT;
+# flow/flavours.tcl adds RVT for the sessions after the swap.
+set corner_flavours {LVT SLVT}
 proc corner_libs {process} {
-    global lib_dir sram_masters
+    global lib_dir sram_masters corner_flavours
     set libs {}
-    foreach vt {LVT SLVT} {
+    foreach vt $corner_flavours {
         lappend libs \
             $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
