@@ -962,6 +962,35 @@ and orientation, every net's wiring the same, every changed master a twin of
 the same size, pins and pin shapes in another flavour, and no cell added or
 removed. The clock-pin tables are read after the swap.
 
+Run r46 (main's candidate for release 1.3, not a release run) swapped 72,176
+cells to RVT and 713 SLVT cells to LVT, and left 966 SLVT cells (1.2%).
+
+.. list-table:: Power at SS, release 1.2 and run r46
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r37)
+     - r46
+   * - total on the workload
+     - 43.73 mW
+     - 42.20 mW
+   * - leakage
+     - 2.237 mW
+     - 1.213 mW
+   * - of it SRAMs and clock network, which keep their flavour
+     - 0.935 mW
+     - 0.935 mW
+   * - of it registers, hold buffers and other logic
+     - 1.301 mW
+     - 0.278 mW
+
+The leakage target is missed. Half of release 1.2's leakage leaves 0.183 mW
+for the cells that may swap, and even with all of them in RVT the block would
+leak about 1.08 mW. The cells that kept LVT or SLVT lie on paths within a
+swap's delay of the 20 ps margin. Setup at TT and FF falls with the swap
+(r46: +158.0 and +225.8 ps in ``func``), as does setup in ``shift`` at SS
+(+92.6 ps), while hold rises at every corner.
+
 Further savings
 ---------------
 

@@ -423,5 +423,15 @@ placement.
      -
      -
 
+   * - :doc:`r46_candidate_1_3`
+     - d8efddb with the tree's wire rule cut (as 96b1efe), empty build folder
+     - ``make clock_pins`` then ``make signoff``: SIGNOFF FAIL only on ``rebuilt`` (the clone's views were release 1.2's) and ``record``; detailed route 1,552 s; leakage 1.213 mW, power 42.20 mW; tree pins at most 85.9 ps; its views are main's
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.9 (FF)
+     - 0
+     - DRC and LVS clean
+     - 62.2% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

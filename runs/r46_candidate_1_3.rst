@@ -92,3 +92,64 @@ Timing and swap
 
 Hold at FF after the ECO was 6.1 ps, 0.1 ps under release 1.2's; the swap
 raised it to 8.9 ps.
+
+Sign-off
+========
+
+``make signoff`` went on from the clock pins: views in 1,155 s, then the
+sign-off command. Every group passed but ``rebuilt``, because the clone's
+committed views were still release 1.2's (r46's views are now committed on
+main), and ``record``, which compares power and wire length with release
+1.2's recorded figures (42.202 against 43.728 mW, 655,126 against 672,808
+um). ``electrical`` passed: no pin over its slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r46
+     - Release 1.2 (r37)
+   * - setup, ``func``, SS / TT / FF
+     - +20.0 / +158.0 / +225.8 ps
+     - +22.0 / +221.2 / +280.5 ps
+   * - setup, ``shift``, SS
+     - +92.6 ps
+     - +217.9 ps
+   * - hold, SS / TT / FF, both modes
+     - +31.1 / +17.3 / +8.9 ps
+     - +24.1 / +12.3 / +6.2 ps
+   * - power on the workload at SS
+     - 42.202 mW
+     - 43.728 mW
+   * - leakage at SS
+     - 1.213 mW
+     - 2.237 mW
+   * - clock network power
+     - 4.136 mW
+     - 4.084 mW
+   * - register, hold-buffer and other logic leakage
+     - 0.062, 0.003 and 0.214 mW
+     - 0.278, 0.020 and 1.003 mW
+   * - leakage by flavour, standard cells
+     - RVT 0.132, LVT 0.228, SLVT 0.079 mW
+     - LVT 1.098, SLVT 0.365 mW
+   * - static IR drop
+     - 1.87%
+     - 1.87%
+   * - cells routed, utilization
+     - 79,762, 62.2%
+     - 80,141, 62.4%
+   * - wire length
+     - 655,126 um
+     - 672,808 um
+
+Leakage fell by 1.024 mW (46%) and the total by 1.526 mW. The target of half
+of release 1.2's leakage (1.118 mW) is missed by 0.095 mW, for the reason that
+run r39's record gives.
+
+The routed picture and the map of the register clock pins' slew at TT of
+r46 are ``runs/r46_routed.png`` and ``runs/r46_clock_slew_TT.png``, drawn by
+the flow's GDS and clock-pin stages. Run r45, the slew-checked stage on r37's
+build, was stopped in its swap stage once r46's tree was read, and left no
+figure.
+
