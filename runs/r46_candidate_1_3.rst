@@ -101,7 +101,13 @@ sign-off command. Every group passed but ``rebuilt``, because the clone's
 committed views were still release 1.2's (r46's views are now committed on
 main), and ``record``, which compares power and wire length with release
 1.2's recorded figures (42.202 against 43.728 mW, 655,126 against 672,808
-um). ``electrical`` passed: no pin over its slew limit.
+um). ``electrical`` passed: no pin over its slew limit. All ten own checks
+passed: ``check_vt_swap`` (344,184 instances compared, 72,889 masters changed
+between flavours, no other difference),
+the read-back of r46's views (``check_views``, every figure within its
+bounds at SS, TT and FF), ``check_clock_transition``, ``check_eco`` and
+``check_floorplan`` with RVT scan flip-flops among them; SLVT is 1.21% of the
+standard cells.
 
 .. list-table::
    :header-rows: 1

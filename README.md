@@ -8,7 +8,7 @@ The picture shows the placed database of run r37, the release 1.2 build, drawn b
 
 **Release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.2 keeps the RTL, outline, floorplan and placement of the earlier releases and changes three things (see "Release 1.2"): a clock-path transition limit of 100 ps on both clocks in the constraints, with its own check on every pin of both trees; a clock tree built to the specification's plan (Clock tree); and an ECO stage that reroutes only the nets that its repair changed, holding every other wire as fixed, with its own check. Run r37, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2c0d3c3 with an empty build folder and nothing started by hand, gave SIGNOFF PASS (29 groups, the lock and the rebuild of all seven committed views among them), and all nine own checks passed on its routed database, `check_clock_transition`, `check_eco` and `check_views` among them. Run r38, `signoff run signoff/gnf_engine.toml --release` on r37's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Every clock-tree pin is inside 100 ps at SS, TT and FF in both modes (worst 95.7 ps at FF), the register clock pins meet the tree's target of 57 ps at TT (50.2 ps), and the port skew is 31.1 ps (limit 49.9 ps). Missed: the 80 ps target at SS on eight buffer inputs (worst 94.6 ps), and the hold-buffer count (2,053 against release 1.1's 1,874); see Open. The targets table and the release sections give the figures of the released commits.
 
-**Main is the candidate for release 1.3, which is not built yet** (see "Work toward release 1.3"). It adds a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and it drops the double-spacing rule from the upper tree nets, which made detailed route five times slower (runs r40 to r42). Run r46 built that flow from an empty build folder (`make clock_pins`, then `make signoff`, with other runs beside it): every sign-off group passed but `rebuilt`, whose committed views were then release 1.2's, and `record`, which compares with release 1.2's figures; its views are now the committed ones. Its leakage at SS is 1.213 mW against release 1.2's 2.237 mW (the target of half is missed), its total power 42.20 mW against 43.73 mW, setup at SS +20.0 ps in `func` and hold +31.1 / +17.3 / +8.9 ps at SS / TT / FF, every clock-tree pin at most 85.9 ps, and its detailed route took 1,552 s against 9,408 s. These are not release figures.
+**Main is the candidate for release 1.3, which is not built yet** (see "Work toward release 1.3"). It adds a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and it drops the double-spacing rule from the upper tree nets, which made detailed route five times slower (runs r40 to r42). Run r46 built that flow from an empty build folder (`make clock_pins`, then `make signoff`, with other runs beside it): every sign-off group passed but `rebuilt`, whose committed views were then release 1.2's, and `record`, which compares with release 1.2's figures; all ten own checks passed, `check_vt_swap` and the read-back of its views among them, and its views are now the committed ones. Its leakage at SS is 1.213 mW against release 1.2's 2.237 mW (the target of half is missed), its total power 42.20 mW against 43.73 mW, setup at SS +20.0 ps in `func` and hold +31.1 / +17.3 / +8.9 ps at SS / TT / FF, every clock-tree pin at most 85.9 ps, and its detailed route took 1,552 s against 9,408 s. These are not release figures.
 
 The RTL is frozen from commit 895f572 on. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
