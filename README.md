@@ -59,7 +59,7 @@ Open:
 - The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW in r46 (1.222 mW in r39), against 2.237 mW. The SRAMs (0.773 mW) and the clock network, which keeps its flavour (0.162 mW), leave 0.183 mW for the other 78,000 cells; the cells that kept LVT or SLVT lie within a swap's delay of the 20 ps setup margin.
 - The swap stage takes about 55 minutes (r46: 3,293 s). After a single pass whose check took any swap back, the next pass tries every remaining cell again (r46: 23 more swaps in 16 minutes).
 - The flow's own final report at SS, which uses the flow constraints with `scan_en` and `scan_mode` free, reads +3.3 ps in r46 (-5.4 ps in r39) on paths from those two ports, which no sign-off mode times. The swap stage loads SS, TT and FF in one session, and the port budgets then reference the register nearest the mean clock arrival over all three corners, not at SS alone, so the stage saw those paths with more slack. The stage's own check of each sign-off mode at SS, in a session of its own, and the sign-off judge the modes.
-- Without the wire rule, 18 tree buffer inputs are over the tree's 80 ps target at SS (r46, all under 86 ps), against eight with it (r37, up to 94.6 ps). Setup at TT and FF falls with the swap (r46: +136.7 and +204.1 ps in the flow's reading, against r37's +198.4 and +259.2), and setup in `shift` at SS reads +92.6 ps in r46, against +217.9 ps.
+- Without the wire rule, 18 tree buffer inputs are over the tree's 80 ps target at SS (r46, all under 86 ps), against eight with it (r37, up to 94.6 ps). Setup at TT and FF falls with the swap (r46: +158.0 and +225.8 ps in `func`, against r37's +221.2 and +280.5), and setup in `shift` at SS reads +92.6 ps in r46, against +217.9 ps.
 - The clock network's power of release 1.1 was not read, so the two trees are compared by total power only (43.7 against 42.6 mW).
 - Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
 - A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
