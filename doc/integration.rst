@@ -91,6 +91,14 @@ Every figure that comes from a run is given here once, with its run. The
 other sections refer to this table. Timing, power and IR drop rest on the
 typical-only fakeram7 views, so they are estimates.
 
+The figures are release 1.2's, whose views are those of commit 2c0d3c3. The
+views now in ``views/`` are main's candidate for release 1.3 (run r46): the
+block holds RVT cells off its clock trees, so its timing models carry the
+swapped cells' arcs, and the abstract adds the RVT implant obstructions.
+Release 1.3's run will set its own figures here; r46 read 42.20 mW at SS, of
+which 1.213 mW leakage, and a clock pin capacitance of 3.01 fF (``core_clk``)
+and 2.75 fF (``fab_clk``) at TT.
+
 .. list-table::
    :header-rows: 1
 
