@@ -240,8 +240,8 @@ the constraints), although it passes sign-off.
    * - P2. No cell was RVT: the flow loaded no RVT view, so every path, the many with over 200 ps of slack among them, was built of LVT, with 5,467 SLVT cells (6.82%). SLVT took a quarter of the standard cells' leakage.
      - serious
      - A threshold-voltage recovery stage after the ECO (``flow/vt_swap.tcl``, rules in the specification, Power) swaps cells off the clock trees to RVT, or SLVT to LVT, where every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit is broken. The own check ``check_vt_swap`` compares its DEF with the ECO's.
-     - runs r44 (trials), r39 (the stage on release 1.2's tree: leakage 1.222 mW against 2.237 mW, three slew misses found by sign-off, then mended) and r46; own check ``check_vt_swap`` and its failures on the six pairs of ``tests/cases/vt_swap_bad``
+     - runs r44 (trials), r39 (the stage on release 1.2's tree: leakage 1.222 mW against 2.237 mW, three slew misses found by sign-off, then mended) and r46; release run r47 (leakage 1.213 mW, the target of half of release 1.2's missed; power 42.20 mW; SIGNOFF PASS) with ``flow/vt_kept.tcl`` on what held the kept cells; own check ``check_vt_swap`` and its failures on the six pairs of ``tests/cases/vt_swap_bad``
    * - P3. A clean release run took 5.8 hours, 2.6 of them in detailed route, against 1,720 s of detailed route for release 1.1. The cause was not recorded, and the README and r33's record disagreed on where r29's route had run.
      - serious
      - The cause was read, not swept: release 1.1 routed again on this machine, and iteration 0 of release 1.2's guides with the rule and with it taken off. The double-spacing rule on the 622 upper tree nets made each router iteration about three times slower. Main drops the rule; the tree keeps every figure that the job asked for without it. The README and r33's record now say where r29 ran and that the machine is not the cause.
-     - runs r40 to r42 (release 1.1 routed again on this machine in 1,821 s; iteration 0 of release 1.2's guides with and without the rule: 44,772 and 33,302 markers, the CPU time falling to release 1.1's); run r46 (the candidate without the rule: detailed route 1,552 s, worst tree pin 85.9 ps at SS, register clock pins 52.0 ps at TT, port skew 37.9 ps)
+     - runs r40 to r42 (release 1.1 routed again on this machine in 1,821 s; iteration 0 of release 1.2's guides with and without the rule: 44,772 and 33,302 markers, the CPU time falling to release 1.1's); run r46 (the candidate without the rule: detailed route 1,552 s, worst tree pin 85.9 ps at SS, register clock pins 52.0 ps at TT, port skew 37.9 ps); release run r47 (detailed route 1,990 s, the whole clean run 14,731 s, 4.09 hours, with other runs beside it)

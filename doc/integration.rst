@@ -14,16 +14,19 @@ interface description, and the function in the specification.
 the GDS and the routed database, and ``scripts/pin_table.py`` checks the pin
 order against the abstract.
 
-Release 1.2 is commit 2c0d3c3. It keeps the RTL, outline, floorplan,
-placement and pins of releases 1.0 (commit 4b4c84d) and 1.1 (commit 20348ca),
-and changes the clock trees, the constraints (a clock-path transition limit
-of 100 ps) and the ECO stage; the timing models change with the tree. Its
-views were written by run r35 (``make views`` on r33's build with the ECO of
-aa6871d) and are committed in ``views/`` (the abstract, unchanged from
-release 1.1, and the late and early timing models at SS, TT and FF); run r37
-rebuilt them from a clean checkout of 2c0d3c3, and run r38 passed the release
-bars on its build. Release 1.1's views, with the figures of run r24, are
-those of commit 20348ca.
+Release 1.3 is commit 64ddaa1. It keeps the RTL, outline, floorplan,
+placement, pins and constraints of release 1.2 (commit 2c0d3c3), and swaps
+the cells off the clock trees to a slower threshold-voltage flavour where
+timing allows: 72,176 cells are RVT, 6,620 LVT and 966 SLVT, and the clock
+trees keep their LVT and SLVT cells. The upper tree nets are routed at the
+default wire rule. The timing models change with the swap and the tree's
+routing; the abstract adds the RVT implant layers to its obstructions and is
+otherwise release 1.2's. Its views were written by run r46 (main's candidate
+flow from an empty build folder) and are committed in ``views/`` (the
+abstract, and the late and early timing models at SS, TT and FF); run r47
+rebuilt them from a clean checkout of 64ddaa1, and run r48 passed the release
+bars on its build. Releases 1.2, 1.1 (commit 20348ca) and 1.0 (commit
+4b4c84d) keep their views in their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +94,8 @@ Every figure that comes from a run is given here once, with its run. The
 other sections refer to this table. Timing, power and IR drop rest on the
 typical-only fakeram7 views, so they are estimates.
 
-The figures are release 1.2's, whose views are those of commit 2c0d3c3. The
-views now in ``views/`` are main's candidate for release 1.3 (run r46): the
-block holds RVT cells off its clock trees, so its timing models carry the
-swapped cells' arcs, and the abstract adds the RVT implant obstructions.
-Release 1.3's run will set its own figures here; r46 read 42.20 mW at SS, of
-which 1.213 mW leakage, and a clock pin capacitance of 3.01 fF (``core_clk``)
-and 2.75 fF (``fab_clk``) at TT.
+The figures are release 1.3's, run r47, whose views are those of commit
+64ddaa1. Release 1.2's figures are those of its commit (run r37).
 
 .. list-table::
    :header-rows: 1
@@ -109,44 +107,44 @@ and 2.75 fF (``fab_clk``) at TT.
      - 229.500 x 114.750 um (frozen at the RTL freeze)
      - specification
    * - power on the workload at SS
-     - 43.7 mW, of which 32.0 mW are the SRAMs (15.0 mW fixed figures on top of 17.0 mW from their views), 4.08 mW the clock network and 2.24 mW leakage (0.77 mW of it the SRAMs')
-     - r37
+     - 42.2 mW, of which 32.0 mW are the SRAMs (15.0 mW fixed figures on top of 17.0 mW from their views), 4.14 mW the clock network, 3.78 mW the registers, 2.26 mW other logic and 1.21 mW leakage (0.77 mW of it the SRAMs', 0.16 mW the clock network's); release 1.2: 43.7 mW, 2.24 mW leakage
+     - r47
    * - supply current at SS, 0.63 V
-     - 69 mA an engine, 0.97 A for fourteen
-     - from the r37 power
+     - 67 mA an engine, 0.94 A for fourteen
+     - from the r47 power
    * - block's own static IR drop
-     - 1.87% (11.8 mV) on VDD, 1.77% (11.1 mV) on VSS, with every M9 pin shape of a rail as a source
-     - r37
+     - 1.87% (11.8 mV) on VDD, 1.76% (11.1 mV) on VSS, with every M9 pin shape of a rail as a source
+     - r47
    * - ``core_clk`` insertion, SS
-     - 264.9 to 386.2 ps
-     - read-back of the r37 views
+     - 271.0 to 396.4 ps
+     - read-back of the r47 views
    * - ``core_clk`` insertion, TT
-     - 203.9 to 309.1 ps
-     - read-back of the r37 views
+     - 208.9 to 316.3 ps
+     - read-back of the r47 views
    * - ``core_clk`` insertion, FF
-     - 170.3 to 263.4 ps
-     - read-back of the r37 views
+     - 174.5 to 270.3 ps
+     - read-back of the r47 views
    * - ``fab_clk`` insertion, SS
-     - 162.8 to 189.5 ps
-     - read-back of the r37 views
+     - 168.8 to 197.9 ps
+     - read-back of the r47 views
    * - ``fab_clk`` insertion, TT
-     - 125.9 to 154.0 ps
-     - read-back of the r37 views
+     - 130.7 to 160.6 ps
+     - read-back of the r47 views
    * - ``fab_clk`` insertion, FF
-     - 105.2 to 134.2 ps
-     - read-back of the r37 views
+     - 109.2 to 139.4 ps
+     - read-back of the r47 views
    * - clock pin capacitance
-     - ``core_clk`` 2.85 fF at SS, 3.03 fF at TT, 3.31 fF at FF; ``fab_clk`` 2.57 fF at SS, 2.75 fF at TT, 3.03 fF at FF (one root buffer input each)
-     - read-back of the r37 views
+     - ``core_clk`` 2.83 fF at SS, 3.01 fF at TT, 3.29 fF at FF; ``fab_clk`` 2.57 fF at SS, 2.75 fF at TT, 3.03 fF at FF (one root buffer input each)
+     - read-back of the r47 views
    * - models against the routed database
-     - every output figure lies 0.48 to 1.89 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
-     - read-back of the r37 views
+     - every output figure lies 0.25 to 1.87 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
+     - read-back of the r47 views
    * - timing inside the block
-     - signed off: setup +22.0 ps at SS, hold +6.2 ps at FF, register clock-pin slew 50.2 ps at TT against the limit of 60 ps, every clock-tree pin at most 95.7 ps against the clock-path limit of 100 ps, port skew 31.1 ps against 49.9 ps
-     - r37
+     - signed off: setup +20.0 ps at SS, hold +8.9 ps at FF, register clock-pin slew 52.0 ps at TT against the limit of 60 ps, every clock-tree pin at most 85.9 ps against the clock-path limit of 100 ps, port skew 37.9 ps against 49.9 ps
+     - r47
    * - routing
      - 0 router markers, LVS clean, DRC clean on the 164 of the die's 276 windows that five draws of the deck judged
-     - r37, and DRC draws with ``--seed`` 1 to 4 (run r36)
+     - r47, and DRC draws with ``--seed`` 1 to 4 and the sign-off's own draw on r46's build, whose GDS equals r47's but for its dates
 
 Placement
 =========
@@ -283,7 +281,7 @@ The block has 16 scan chains of SDFHx1 flip-flops, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` both high. Chain 15 holds the ``fab_clk``
 flip-flops and shifts on ``fab_clk``, the others shift on ``core_clk``.
 SDFHx1 has only an inverted output, so a chain with an odd number of
-flip-flops returns its input inverted. The lengths below are those of run r37
+flip-flops returns its input inverted. The lengths below are those of run r47
 (``build/flow/reports/chains.txt``).
 
 .. list-table::
@@ -343,10 +341,10 @@ fails on that pin.
 What the chip must check
 ========================
 
-The views are taken from the signed-off block of run r37. The chip must
+The views are taken from the signed-off block of run r47. The chip must
 still time the block flat with ``gnf_engine.v`` and its SPEF at least once,
 since hold inside a block can read a few picoseconds worse in flat timing
-than alone, and the block keeps 6.2 ps of hold at FF.
+than alone, and the block keeps 8.9 ps of hold at FF.
 
 * Keep the load on each output pin within its maximum capacitance of 40 fF,
   the range in which the tables bound the block.

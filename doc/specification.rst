@@ -653,7 +653,8 @@ width is not a legal width in this kit, and M2 to M7 are rectangle-only).
 That rule made each detailed-route iteration about three times slower and
 added a quarter more router markers, most of them on M4 to M7 (runs r40 to
 r42). Routed without it, the same tree read 85.9 ps at worst at SS, 52.0 ps
-at the register clock pins at TT and 37.9 ps of port skew (run r46), against
+at the register clock pins at TT and 37.9 ps of port skew (runs r46 and
+r47, release 1.3), against
 94.6, 50.2 and 31.1 ps with it (run r37).
 
 The SRAM clock pins are driven one tree level above the registers' leaves,
@@ -701,8 +702,8 @@ drives (behind the sorter's result gate and node 2's gate), since a buffer
 fed by a gate is not copied; run r37's record names all eight. The tree of
 run r29, the plan before the moves and copies, read 150.7 ps at SS.
 
-Routed without the double-spacing rule (run r46, main's candidate for
-release 1.3), the worst pin reads 85.9, 82.5 and 84.8 ps at SS, TT and FF,
+Routed without the double-spacing rule (release 1.3, runs r46 and r47),
+the worst pin reads 85.9, 82.5 and 84.8 ps at SS, TT and FF,
 and the register clock pins 52.0 ps at TT. The 80 ps target at SS is then
 missed on 18 buffer inputs instead of eight, all between 80.2 and 85.9 ps:
 node-file leaf parents behind the group gates, the sorter's result gate and
@@ -962,18 +963,35 @@ and orientation, every net's wiring the same, every changed master a twin of
 the same size, pins and pin shapes in another flavour, and no cell added or
 removed. The clock-pin tables are read after the swap.
 
-Run r46 (main's candidate for release 1.3, not a release run) swapped 72,176
-cells to RVT and 713 SLVT cells to LVT, and left 966 SLVT cells (1.2%).
+Release 1.3 (run r47, a clean ``make signoff`` of commit 64ddaa1) swapped
+68,455 LVT and 3,721 SLVT cells to RVT and 713 SLVT cells to LVT, and left
+966 SLVT cells (1.2%). Run r46, main's candidate built before it, gave the
+same database.
 
-.. list-table:: Power at SS, release 1.2 and run r46
+.. list-table:: Power at SS, releases 1.2 and 1.3
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (r37)
-     - r46
+     - Release 1.3 (r47)
    * - total on the workload
      - 43.73 mW
      - 42.20 mW
+   * - SRAMs (views and fixed figures)
+     - 32.02 mW
+     - 32.01 mW
+   * - registers
+     - 4.21 mW
+     - 3.78 mW
+   * - clock network (tree buffers, dummy loads and gates)
+     - 4.08 mW
+     - 4.14 mW
+   * - hold buffers
+     - 0.03 mW
+     - 0.01 mW
+   * - other combinational cells
+     - 3.38 mW
+     - 2.26 mW
    * - leakage
      - 2.237 mW
      - 1.213 mW
@@ -983,13 +1001,19 @@ cells to RVT and 713 SLVT cells to LVT, and left 966 SLVT cells (1.2%).
    * - of it registers, hold buffers and other logic
      - 1.301 mW
      - 0.278 mW
+   * - leakage of the standard cells by flavour
+     - LVT 1.098, SLVT 0.365 mW
+     - RVT 0.132, LVT 0.228, SLVT 0.079 mW
 
 The leakage target is missed. Half of release 1.2's leakage leaves 0.183 mW
 for the cells that may swap, and even with all of them in RVT the block would
-leak about 1.08 mW. The cells that kept LVT or SLVT lie on paths within a
-swap's delay of the 20 ps margin. Setup at TT and FF falls with the swap
-(r46: +158.0 and +225.8 ps in ``func``), as does setup in ``shift`` at SS
-(+92.6 ps), while hold rises at every corner.
+leak about 1.08 mW. Of the 5,633 cells off the trees that kept LVT or SLVT
+(0.145 mW of leakage), 4,720 have under 30 ps of setup slack through them at
+some corner, within a swap's delay of the 20 ps margin (``flow/vt_kept.tcl``
+on r47's build). The total fell by 1.53 mW, more than the 1.02 mW of leakage
+saved. Setup at TT and FF falls with the swap (r47: +158.0 and +225.8 ps in
+``func``), as does setup in ``shift`` at SS (+92.6 ps), while hold rises at
+every corner.
 
 Further savings
 ---------------

@@ -433,5 +433,25 @@ placement.
      - DRC and LVS clean
      - 62.2% utilization
 
+   * - :doc:`r47_release_1_3`
+     - 64ddaa1, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - make signoff: every stage, swap, clock pins, views, sign-off run (SIGNOFF PASS, lock and rebuild checks passed), own checks 10 of 10; every database from detailed route on equal to r46's; leakage 1.213 mW, power 42.20 mW; 14,731 s
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.9 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 62.2% utilization
+
+   * - r48, in :doc:`r47_release_1_3`
+     - 64ddaa1, r47's build
+     - ``signoff run --release``: SIGNOFF PASS under the release bars, 30 groups, the record among them; 1,948 s
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.9 (FF)
+     - 0
+     - DRC and LVS clean
+     - 62.2% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -4,92 +4,106 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 ![placed design](runs/placed.png)
 
-The picture shows the placed database of run r37, the release 1.2 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/routed.png` shows the routed wires of the same run, and `runs/clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates). The placement is that of releases 1.0 and 1.1, and the placed picture, first committed from r19, was drawn again byte for byte (`make image` in r37's clone after r38); the routed picture and the slew map are r37's, with the tree of release 1.2.
+The picture shows the placed database of run r47, the release 1.3 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/r46_routed.png` shows the routed wires of release 1.3, and `runs/r46_clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates); run r46 drew both and r47 drew them again byte for byte. Release 1.2's are `runs/routed.png` and `runs/clock_slew_TT.png` (r37). The placement is that of releases 1.0 to 1.2, and the placed picture, first committed from r19, was drawn again byte for byte (`make image` in r47's clone after r48).
 
-**Release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.2 keeps the RTL, outline, floorplan and placement of the earlier releases and changes three things (see "Release 1.2"): a clock-path transition limit of 100 ps on both clocks in the constraints, with its own check on every pin of both trees; a clock tree built to the specification's plan (Clock tree); and an ECO stage that reroutes only the nets that its repair changed, holding every other wire as fixed, with its own check. Run r37, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2c0d3c3 with an empty build folder and nothing started by hand, gave SIGNOFF PASS (29 groups, the lock and the rebuild of all seven committed views among them), and all nine own checks passed on its routed database, `check_clock_transition`, `check_eco` and `check_views` among them. Run r38, `signoff run signoff/gnf_engine.toml --release` on r37's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Every clock-tree pin is inside 100 ps at SS, TT and FF in both modes (worst 95.7 ps at FF), the register clock pins meet the tree's target of 57 ps at TT (50.2 ps), and the port skew is 31.1 ps (limit 49.9 ps). Missed: the 80 ps target at SS on eight buffer inputs (worst 94.6 ps), and the hold-buffer count (2,053 against release 1.1's 1,874); see Open. The targets table and the release sections give the figures of the released commits.
-
-**Main is the candidate for release 1.3, which is not built yet** (see "Work toward release 1.3"). It adds a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and it drops the double-spacing rule from the upper tree nets, which made detailed route five times slower (runs r40 to r42). Run r46 built that flow from an empty build folder (`make clock_pins`, then `make signoff`, with other runs beside it): every sign-off group passed but `rebuilt`, whose committed views were then release 1.2's, and `record`, which compares with release 1.2's figures; all ten own checks passed, `check_vt_swap` and the read-back of its views among them, and its views are now the committed ones. Its leakage at SS is 1.213 mW against release 1.2's 2.237 mW (the target of half is missed), its total power 42.20 mW against 43.73 mW, setup at SS +20.0 ps in `func` and hold +31.1 / +17.3 / +8.9 ps at SS / TT / FF, every clock-tree pin at most 85.9 ps, and its detailed route took 1,552 s against 9,408 s. These are not release figures.
+**Release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3 keeps the RTL, outline, floorplan, placement and constraints of release 1.2 and changes two things (see "Release 1.3"): a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and the upper clock-tree nets at the default wire rule, since the double-spacing rule made detailed route five times slower. Run r47, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 64ddaa1 with an empty build folder, gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), and all ten own checks passed on its routed database, `check_vt_swap` and `check_views` among them, in 14,731 s (4.09 hours) at 8 threads. Run r48, `signoff run signoff/gnf_engine.toml --release` on r47's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Leakage at SS is 1.213 mW against release 1.2's 2.237 mW, and total power 42.20 mW against 43.73 mW: the leakage target of half of release 1.2's (1.118 mW) is missed, and the total fell by more than the leakage saved, as the job asked (see Open). Setup at SS is +20.0 ps in `func` and hold is above release 1.2's at every corner; every clock-tree pin is inside 100 ps (worst 85.9 ps at SS), the register clock pins are within the tree's 57 ps target at TT (52.0 ps), and the port skew is 37.9 ps (limit 49.9 ps). The targets table and the release sections give the figures of the released commits.
 
 The RTL is frozen from commit 895f572 on. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
-Figures come from run r37 (commit 2c0d3c3, release 1.2) unless named otherwise; release 1.1's (run r24) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
+Figures come from run r47 (commit 64ddaa1, release 1.3) unless named otherwise; release 1.2's (run r37) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF | +22.0 ps at SS, +221.2 ps at TT, +280.5 ps at FF in `func` (+21.2, +198.2, +257.4); +217.9 ps at SS in `shift` (+237.5) | r37 |
-| Hold | 0 ps at SS, TT and FF | +24.1 ps at SS, +12.3 ps at TT, +6.2 ps at FF, both modes (+11.0, +12.4, +6.1) | r37 |
-| Fabric clock | 4.0 ns | met | r37 |
-| Clock-path transition | 100 ps at every tree pin, SS, TT and FF, both modes; the tree's target 80 ps at SS | worst 94.6 / 93.0 / 95.7 ps at SS / TT / FF in both modes, 13,299 pins in each (release 1.1's tree: 121.3 ps at SS); 8 buffer inputs over the 80 ps target at SS | r37, `make clock_pins` and own check `check_clock_transition` |
-| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 50.2 ps (59.9); clock gates 23.3 ps, SRAM clock pins 24.4 ps | r37, `make clock_pins` |
-| Clock tree | | mean insertion 330.0 / 258.3 / 217.3 ps at SS / TT / FF (344.5 / 256.2 / 207.1), skew 90.1 ps (93.3), port skew 31.1 ps (42.7; limit 49.9 ps); 2,053 hold buffers (1,874); clock network 4.08 mW of the power | r37 |
-| Signal slew and capacitance | Liberty limits | clean; worst slew 290.5 ps at SS against 320 | r37 |
-| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then an ECO that rerouted only its own 7 nets) | r37 |
-| Timing models | bound the routed block at SS, TT and FF | late and early model per corner; the read-back passes: every output figure lies 0.48 to 1.89 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r37, own check `check_views` |
-| DRC, LVS | clean | DRC clean on 164 of the die's 276 windows (59.4%): the deck judges a sample of 56 windows in each run, and r37's draw and four more (`--seed` 1 to 4) judged 164 together; LVS clean | r37, r36 draws |
-| Antenna | | the kit has no antenna rules | r37 |
-| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r37 |
-| Power | judged at SS on the workload | 43.7 mW (42.6): SRAMs 32.0 mW (15.0 mW fixed figures, 17.0 mW from their views), registers 4.2 mW, clock network 4.1 mW, other logic and hold buffers 3.4 mW | r37 |
-| Leakage at SS | | 2.24 mW: SRAMs 0.77, registers 0.28, clock network 0.16, other logic 1.00, hold buffers 0.02; SLVT cells 0.37 mW of the standard cells' 1.46 mW | r37 |
-| Event interval | at most 350 cycles | 350 | r37, bench `test=workload` |
-| Latency | at most 400 cycles | 379 | r37, bench `test=latency` |
-| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 80,141 routed (79,273) | r37 |
-| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 62.4% routed (61.3%); die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r37 |
-| SLVT share | at most 25% of cells | 6.82% of routed cells | r37 |
-| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r37 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r37 |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r37 |
-| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r37 |
+| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF; the recovery stage keeps 20 ps at every corner | +20.0 ps at SS, +158.0 ps at TT, +225.8 ps at FF in `func` (+22.0, +221.2, +280.5); +92.6 ps at SS in `shift` (+217.9) | r47 |
+| Hold | 0 ps at SS, TT and FF; release 1.3 not below release 1.2 | +31.1 ps at SS, +17.3 ps at TT, +8.9 ps at FF, both modes (+24.1, +12.3, +6.2) | r47 |
+| Fabric clock | 4.0 ns | met | r47 |
+| Clock-path transition | 100 ps at every tree pin, SS, TT and FF, both modes; the tree's target 80 ps at SS | worst 85.9 / 82.5 / 84.8 ps at SS / TT / FF in both modes (94.6 / 93.0 / 95.7); 18 buffer inputs over the 80 ps target at SS, all under 86 ps (8, up to 94.6 ps) | r47, `make clock_pins` and own check `check_clock_transition` |
+| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 52.0 ps (50.2); clock gates 28.8 ps (23.3), SRAM clock pins 24.1 ps (24.4) | r47, `make clock_pins` |
+| Clock tree | | mean insertion 343.2 / 268.8 / 226.1 ps at SS / TT / FF (330.0 / 258.3 / 217.3), skew 89.9 ps (90.1), port skew 37.9 ps (31.1; limit 49.9 ps); 2,027 hold buffers (2,053); clock network 4.14 mW of the power (4.08) | r47 |
+| Signal slew and capacitance | Liberty limits | clean; worst slew 319.2 ps at SS against 320 (290.5) | r47 |
+| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then an ECO that rerouted only its own 74 nets, and 2 in its second round); the swap moved no wire | r47, own checks `check_eco` and `check_vt_swap` |
+| Timing models | bound the routed block at SS, TT and FF | late and early model per corner, with the swapped cells' arcs; the read-back passes: every output figure lies 0.25 to 1.87 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r47, own check `check_views` |
+| DRC, LVS | clean | DRC clean on 164 of the die's 276 windows (59.4%): the deck judges a sample of 56 windows in each run, and r47's draw and four more (`--seed` 1 to 4, on r46's build, whose GDS equals r47's but for its dates) judged 164 together; LVS clean | r47, r46 draws |
+| Antenna | | the kit has no antenna rules | r47 |
+| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r47 |
+| Power | judged at SS on the workload; lower than release 1.2's by at least the leakage saved | 42.20 mW (43.73), 1.53 mW lower for 1.02 mW of leakage saved: SRAMs 32.01 mW (32.02; 15.0 mW fixed figures, 17.01 from their views), registers 3.78 mW (4.21), clock network 4.14 mW (4.08), hold buffers 0.01 mW (0.03), other logic 2.26 mW (3.38); internal 22.86 mW, switching 3.13 mW | r47 |
+| Leakage at SS | at most half of release 1.2's, 1.118 mW | 1.213 mW (2.237), missed: SRAMs 0.773 (0.773), clock network 0.162 (0.162), registers 0.062 (0.278), other logic 0.214 (1.003), hold buffers 0.003 (0.020); by flavour of the standard cells RVT 0.132, LVT 0.228, SLVT 0.079 mW (LVT 1.098, SLVT 0.365) | r47 |
+| Event interval | at most 350 cycles | 350 | r47, bench `test=workload` |
+| Latency | at most 400 cycles | 379 | r47, bench `test=latency` |
+| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 79,762 routed (80,141) | r47 |
+| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 62.2% routed (62.4%); die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r47 |
+| SLVT share | at most 25% of cells; release 1.3 not above release 1.2 | 1.21% of routed cells (6.82%); 72,176 cells RVT (none) | r47, own check `check_slvt` |
+| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r47 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r47 |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r47 |
+| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r47 |
+| Clean release run | within 4 hours at 8 threads (the job's aim) | 4.09 h, 14,731 s (5.82 h); detailed route 1,990 s (9,408 s); swap stage 3,434 s | r47 |
 
 ## Closed and open
 
-Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI, the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target; release 1.2 gave every net above the leaves double spacing, main the default rule), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2), releases 1.0 (r21), 1.1 (r25) and 1.2 (r38), and CI.
+Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI (locked since release 1.3's job), the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target, every net at the default wire rule since release 1.3), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the threshold-voltage recovery stage that moves no cell and no wire, with its own check, the power read by kind (`flow/power_kinds.tcl`, `scripts/power_breakdown.py`, specification, Power), the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2, r47 for release 1.3), releases 1.0 (r21), 1.1 (r25), 1.2 (r38) and 1.3 (r48), the cause of release 1.2's long route (runs r40 to r42) and its fix, and CI.
 
 Open:
 
-- The tree's 80 ps target at SS is missed on eight buffer inputs (worst 94.6 ps at SS, 95.7 ps at FF; run r37's record names them). Six sit on two nets driven by the BUFx24 beside a clock gate: behind the sorter's result gate (eight sinks over 81.6 x 30.8 um) and behind node 2's gate in the node builder (nine sinks over 35.7 x 42.1 um). A buffer fed by a clock gate is not copied, because copied gates' branches arrived up to 53 ps after the free registers (run r31); such a net keeps the span of its gate's sinks. The attempts at the tree's structure are in the records of runs r27 to r35.
-- The hold-buffer count is 2,053 against release 1.1's 1,874. The plan that run r27 chose read 1,787 at global route, but took 2,164 once routed (run r29) and failed the clock-path limit; the released tree took 2,052 after detailed route and 2,053 after its ECO (run r33's record).
-- Hold at TT is +12.3 ps, 0.1 ps under release 1.1's +12.4 ps; the ECO repairs at SS and FF only. Setup in `shift` at SS is +217.9 ps, 19.6 ps under release 1.1's.
-- Main routes every tree net at the default rule (above). The double-width wire rule cannot be drawn in this kit: the width table of M2 to M7 allows the minimum width and then only widths that cover whole tracks (on M4 0.024 um, then 0.120 um), and the layers are rectangle-only. Run r28 stopped in detailed route under twice the width; five times the width, the next legal one, routed clean on M6 and M7 alone and left rectangle-only markers on M4 (run r28's record). The tree uses twice the spacing, which routed clean. Five times the width on M6 and M7 also stops global route on GRT-0229, even with the tree nets alone (run r30's record). The sign-off's `routing` group holds ruled nets to the LEF's spacing, not the rule's; the detailed router, which reads the rule, ends at 0 markers.
-- GRT-0229, which stopped plan D of run r27 in its first global route, is a fault of the global router: where 17 or more ruled nets find no room on one edge, each is charged 100 times its cost and the sum passes the router's sanity bound (100 times the edge's capacity), so an overflow that it clears otherwise stops the run. The smallest case found and its steps are in run r27's record. The released tree does not meet it.
-- The ECO stage's route, though it moves no other wire, still takes about 40 minutes for a few nets: pin access and each iteration of the detailed router walk the whole die (r37: 2,553 s of the round's 3,099 s for seven nets, at 8 threads).
-- Detailed routing took 2.6 hours of release 1.2's clean run (r37: 9,408 s, against release 1.1's 1,720 s). The cause is the tree's double-spacing rule on 622 upper nets, which made each router iteration about three times slower; the machine, replaced between r29 and r33, routes release 1.1 at the same speed (runs r40 to r42). Main drops the rule (r46: 1,552 s); the candidate's clean run is not yet measured.
-- Release 1.3 is not built: its release run, the DRC draws on its GDS and the read-back of its views in that run have not run. Run r46's figures come from a build with other runs beside it, made in two steps (`make clock_pins`, then `make signoff`), whose swap stage ran twice (the first pass, on the draft without the slew check, was stopped).
-- The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW in r46 (1.222 mW in r39), against 2.237 mW. The SRAMs (0.773 mW) and the clock network, which keeps its flavour (0.162 mW), leave 0.183 mW for the other 78,000 cells; the cells that kept LVT or SLVT lie within a swap's delay of the 20 ps setup margin.
-- The swap stage takes about 55 minutes (r46: 3,293 s). After a single pass whose check took any swap back, the next pass tries every remaining cell again (r46: 23 more swaps in 16 minutes).
-- The flow's own final report at SS, which uses the flow constraints with `scan_en` and `scan_mode` free, reads +3.3 ps in r46 (-5.4 ps in r39) on paths from those two ports, which no sign-off mode times. The swap stage loads SS, TT and FF in one session, and the port budgets then reference the register nearest the mean clock arrival over all three corners, not at SS alone, so the stage saw those paths with more slack. The stage's own check of each sign-off mode at SS, in a session of its own, and the sign-off judge the modes.
-- Without the wire rule, 18 tree buffer inputs are over the tree's 80 ps target at SS (r46, all under 86 ps), against eight with it (r37, up to 94.6 ps). Setup at TT and FF falls with the swap (r46: +158.0 and +225.8 ps in `func`, against r37's +221.2 and +280.5), and setup in `shift` at SS reads +92.6 ps in r46, against +217.9 ps.
-- The clock network's power of release 1.1 was not read, so the two trees are compared by total power only (43.7 against 42.6 mW).
+- The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW (r47), against 2.237 mW. What kept each kind of cell from RVT (`flow/vt_kept.tcl` on r47's build and its power report; setup slack is the worst path through the cell at SS, TT or FF):
+
+  | Kind | Cells kept LVT / SLVT | Their leakage at SS | Under 30 ps of setup through the cell | Held back by |
+  |---|---|---|---|---|
+  | SRAMs | 6 | 0.773 mW | | no other flavour |
+  | clock tree (buffers, gates, dummy loads) | 1,883 / 58 | 0.162 mW | 302 | the stage's rule: the flavour sets insertion and skew |
+  | other logic | 3,609 / 908 | 0.120 mW | 4,092 | the 20 ps setup margin |
+  | registers | 1,106 / 0 | 0.026 mW | 618 | the setup margin; the other 488 by the paths of the registers on the same clock net (whose clock arrival moves with the pin's load), by hold or by a slew limit, which the stage does not tell apart |
+  | hold buffers | 10 / 0 | 0.0001 mW | 10 | the setup margin |
+
+  Even with every cell off the tree in RVT, the block would leak about 1.08 mW. Lower leakage needs cells off the trees with more setup slack at SS (the RTL is frozen, so a later job's synthesis or repair), an RVT clock tree judged against the tree's slew and skew targets, or SRAM views with a lower leakage.
+- The tree's 80 ps target at SS is missed on 18 buffer inputs, all between 80.2 and 85.9 ps (release 1.2: eight, up to 94.6 ps): node-file leaf parents behind the group gates, the sorter's result gate and the upper buffers of the `fab_clk` register tree. A buffer fed by a clock gate is not copied, because copied gates' branches arrived up to 53 ps after the free registers (run r31). The attempts at the tree's structure are in the records of runs r27 to r35.
+- The hold-buffer count is 2,027 against release 1.1's 1,874 (release 1.2: 2,053).
+- Setup falls with the swap where the job expected it to: +158.0 and +225.8 ps at TT and FF in `func` (release 1.2: +221.2 and +280.5), and +92.6 ps at SS in `shift` (+217.9). The worst signal slew at SS is 319.2 ps against the Liberty limit of 320 ps (release 1.2: 290.5 ps): the stage allows a swap up to the limit and keeps no margin under it.
+- The port skew rose from 31.1 to 37.9 ps (limit 49.9 ps) without the wire rule.
+- The swap stage takes about 55 minutes (r47: 3,434 s). After a single pass whose check took any swap back, the next pass tries every remaining cell again (23 more swaps in 16 minutes in r46).
+- The flow's own final report at SS, which uses the flow constraints with `scan_en` and `scan_mode` free, reads +3.3 ps (r47) on paths from those two ports, which no sign-off mode times. The swap stage loads SS, TT and FF in one session, and the port budgets then reference the register nearest the mean clock arrival over all three corners, not at SS alone, so the stage saw those paths with more slack. The stage's own check of each sign-off mode at SS, in a session of its own, and the sign-off judge the modes.
+- The double-width wire rule cannot be drawn in this kit: the width table of M2 to M7 allows the minimum width and then only widths that cover whole tracks (on M4 0.024 um, then 0.120 um), and the layers are rectangle-only (run r28's record). Five times the width on M6 and M7 also stops global route on GRT-0229 (run r30's record).
+- GRT-0229, which stopped plan D of run r27 in its first global route, is a fault of the global router: where 17 or more ruled nets find no room on one edge, each is charged 100 times its cost and the sum passes the router's sanity bound (100 times the edge's capacity), so an overflow that it clears otherwise stops the run. The smallest case found and its steps are in run r27's record. The released tree, at the default rule, does not meet it.
+- The ECO stage's route, though it moves no other wire, still takes 30 to 55 minutes: pin access and each iteration of the detailed router walk the whole die (r47: 3,222 s for the two rounds, 76 nets).
+- The clean release run took 4.09 hours (r47: 14,731 s at 8 threads), 5.5 minutes over the job's aim of 4 hours, against release 1.2's 5.8 hours. Its detailed route took 1,990 s (release 1.2: 9,408 s), the new swap stage 3,434 s and the ECO 3,222 s; its global route, detailed route and ECO took 1,380 s longer than in r46, with other runs beside it.
+- The abstract gains the RVT implant layers (RVTN, RVTP) among its obstructions; the job expected it not to change. Its pins, outline, supply straps and metal obstructions are release 1.2's.
+- The clock network's power of release 1.1 was not read, so the trees of releases 1.1 and 1.2 are compared by total power only (43.7 against 42.6 mW).
 - Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
 - A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
 
-## Work toward release 1.3
+## Release 1.3
 
-Release 1.3 adds power recovery on the routed block and shortens the release run; the RTL, outline, floorplan, placement and the specification's limits stay as they are, and the testbench and its cases are locked. Main holds the candidate. Its release run, one clean `make signoff SIGNOFF_ARGS=--record` and then `signoff run --release`, has not run; it should start at the opening of a session.
+Release 1.3 is commit 64ddaa1. It recovers leakage on the routed block and shortens the release run; the RTL, outline, floorplan, placement, constraints and the specification's limits are those of release 1.2, and the testbench and its cases are locked (the sign-off's `lock` group compares them). From a fresh clone of it, next to the locked limits, with an empty build folder:
 
-Power by kind (specification, Power). Release 1.2's 43.73 mW at SS on the workload is the sum over the instances (28.73 mW) plus the fixed SRAM figures of the limits (15.0 mW); the SRAMs take 17.02 mW more from their views, so 32.02 mW in all. Leakage is 2.237 mW: SRAMs 0.773, registers 0.278, other logic 1.003, clock network 0.162, hold buffers 0.020. SLVT cells, 6.8% of the cells, leak a quarter of the standard cells' leakage. 70.2% of the register clock pins sit behind a clock gate, but the 3,388 free-running registers take nine tenths of the register power; the MAC lanes' 1,792 pipeline registers are the largest group. At TT the same layout reads 44.69 mW, 0.945 mW of it leakage (run r43). `flow/power_kinds.tcl` and `scripts/power_breakdown.py` make the tables from any sign-off power report. The specification also lists the savings that the breakdown points at for a later job, led by clock gating of the SRAMs (15.3 mW, an artefact of the fakeram7 view) and of the MAC lane pipeline (about 2 mW).
+- r47: `make signoff SIGNOFF_ARGS=--record` built every stage, the swap, the GDS, the clock-pin report and the views, and gave SIGNOFF PASS with 29 groups passed (frozen, antenna, levels and faults have nothing to judge, and record only writes with `--record`) and all ten own checks passed, in 14,731 s at 8 threads. Four DRC draws, a read of r46's kept cells and a CI rehearsal ran beside it at 4 threads and a lower priority (run r47's record). The figures that it wrote to `runs/signoff.csv` are committed with this release's record.
+- r48: then `signoff run signoff/gnf_engine.toml --release` on r47's build gave SIGNOFF PASS under the release bars (30 groups passed, the record among them), in 1,948 s.
+- DRC coverage: r47's own draw and four more (`--seed` 1 to 4, each with its own output folder, on r46's build, whose GDS equals r47's in every record but the dates of the begin records) judged 164 of the die's 276 windows together (59.4%), with no violation in any (`scripts/drc_windows.py`).
 
-Threshold-voltage recovery. `make vt_swap` (in `make signoff`, after the ECO, before the GDS) reads the ECO's database with the RVT views and its own extraction at SS, TT and FF, and swaps every cell off the clock trees straight to RVT in batches, most setup slack first, then SLVT to LVT, then one cell at a time until none qualifies. After each batch or pass, every endpoint must keep 20 ps of setup at every corner, no corner's worst hold may fall below its value before the swap, and no pin may go over its Liberty slew limit; the swaps near a miss are taken back. Clock-tree cells keep their flavour. The stage then reads setup at SS in each sign-off mode in a session of its own, writes `reports/vt_swap.tsv` and `vt_swap.txt`, and `final.odb`. The own check `check_vt_swap` compares its DEF with the ECO's (`12_eco.def`): same instances, places, orientations and wiring, and only masters of the same size, pins and pin shapes in another flavour. It fails on each of the six pairs in `tests/cases/vt_swap_bad`, which `make ci` runs.
+What changed from release 1.2:
 
-| Figure | Release 1.2 (r37) | Swap on release 1.2's tree (r39) | Candidate (r46) |
-|---|---|---|---|
-| Leakage at SS (target at most 1.118 mW) | 2.237 mW | 1.222 mW | 1.213 mW |
-| Total power at SS | 43.73 mW | 42.18 mW | 42.20 mW |
-| Clock network power at SS | 4.08 mW | 4.07 mW | 4.14 mW |
-| Setup, `func`, SS / TT / FF | +22.0 / +221.2 / +280.5 ps | +20.0 / +180.1 / +257.1 ps | +20.0 / +158.0 / +225.8 ps |
-| Setup, `shift`, SS | +217.9 ps | +115.6 ps | +92.6 ps |
-| Hold, SS / TT / FF | +24.1 / +12.3 / +6.2 ps | +30.3 / +17.2 / +8.9 ps | +31.1 / +17.3 / +8.9 ps |
-| Worst tree pin, SS / TT / FF | 94.6 / 93.0 / 95.7 ps | 94.6 / 93.0 / 95.7 ps | 85.9 / 82.5 / 84.8 ps |
-| Register clock pins at TT | 50.2 ps | 50.0 ps | 52.0 ps |
-| Port skew | 31.1 ps | 31.0 ps | 37.9 ps |
-| Cells RVT / LVT / SLVT | 0 / 74,674 / 5,467 | 72,323 / 6,776 / 1,030 | 72,176 / 6,608 / 966 |
-| Hold buffers | 2,053 | 2,053 | 2,027 |
-| Detailed route | 9,408 s | (r37's) | 1,552 s |
+- Threshold-voltage recovery (specification, Power). `make vt_swap`, in `make signoff` after the ECO and before the GDS, reads the ECO's database (`12_eco.odb`) with the RVT views and its own extraction at SS, TT and FF, and swaps every cell off the clock trees straight to RVT in batches, most setup slack first, then SLVT to LVT, then one cell at a time until none qualifies. After each batch or pass every endpoint must keep 20 ps of setup at every corner, no corner's worst hold may fall below its value before the swap, and no pin may go over its Liberty slew limit; the swaps near a miss are taken back. Clock-tree cells (root, upper, leaf and SRAM clock buffers, clock gates, the builder's dummy loads) keep their flavour. The stage then reads setup at SS in each sign-off mode in a session of its own and writes `final.odb`, `reports/vt_swap.tsv` (the swap list), `vt_swap.txt` and `vt_swap_modes.txt`; later sessions read the RVT views (`flow/flavours.tcl`) and the GDS streams RVT cells. The own check `check_vt_swap` compares its DEF with the ECO's: same instances, places, orientations and wiring, and only masters of the same size, pins and pin shapes in another flavour. It fails on each of the six bad pairs in `tests/cases/vt_swap_bad`, which `make ci` runs. In r47 it swapped 68,455 LVT and 3,721 SLVT cells to RVT and 713 SLVT cells to LVT: 60,626 logic cells, 10,246 registers and 2,017 hold buffers (`reports/vt_swap.txt`).
+- Clock tree (commit 96b1efe): the upper tree nets keep the default wire rule. Release 1.2's double spacing on M4 to M7 for its 622 nets above the leaves made each detailed-route iteration about three times slower (next item). Without it every tree pin stays inside 100 ps (worst 85.9 ps at SS, against 94.6 ps with the rule), the register clock pins within 57 ps at TT (52.0 ps) and the port skew within 49.9 ps (37.9 ps); 18 buffer inputs are over the tree's 80 ps target at SS, all under 86 ps, against eight up to 94.6 ps.
+- Route time (runs r40 to r42). Release 1.2's release run spent 9,408 s in detailed route against release 1.1's 1,720 s. Release 1.1's global route, routed again on this machine, took 1,821 s (r40), so the machine is not the cause. Iteration 0 of release 1.2's guides took 3.4 times release 1.1's CPU time with 44,772 markers; with the rule taken off the same guides, 33,302 markers and release 1.1's CPU time (r41, r42). The extra markers are on M4 to M7, the rule's layers. r47's detailed route took 1,990 s, and its clean run 4.09 hours against release 1.2's 5.8; the swap stage, new in this release, took 3,434 s of it.
+- Power by kind (specification, Power). `flow/power_kinds.tcl` classifies every instance of a routed database by query (registers, clock root, upper, leaf and SRAM buffers, dummy loads, clock gates, hold buffers, other logic, SRAMs; unit; flavour; the clock gate in front of each register), and `scripts/power_breakdown.py` prints the tables from a sign-off power report; both fail on bad inputs. The specification holds release 1.2's tables at SS and TT (runs r37 and r43) and release 1.3's at SS (r47), the register clock gating with each gate's enable duty on the workload, and the savings that the breakdown points at for a later job, led by clock gating of the SRAMs (15.3 mW, an artefact of the fakeram7 view) and of the MAC lane pipeline (about 2 mW).
 
-r39 ran the first draft of the stage on a copy of r37's build and failed the sign-off's slew limit on three pins at SS (352 ps against 320 ps) behind a swapped driver; the stage now checks slew limits (commit d8efddb), and r46 ran that version. The leakage target, half of release 1.2's, is missed: the SRAMs and the clock network keep 0.935 mW of leakage, which leaves 0.183 mW for every other cell, where r39 left 0.287 mW; even with every cell off the tree in RVT it would be about 1.08 mW. The cells that kept LVT or SLVT lie on paths within a swap's delay of the 20 ps margin (records of runs r39 and r46).
+| Figure at SS on the workload | Release 1.2 (r37) | Release 1.3 (r47) |
+|---|---|---|
+| Total power | 43.73 mW | 42.20 mW |
+| SRAMs (fixed figures and views) | 32.02 mW | 32.01 mW |
+| Registers | 4.21 mW | 3.78 mW |
+| Clock network (tree buffers, dummy loads, gates) | 4.08 mW | 4.14 mW |
+| Hold buffers | 0.03 mW | 0.01 mW |
+| Other logic | 3.38 mW | 2.26 mW |
+| Leakage | 2.237 mW | 1.213 mW |
+| of it SRAMs and clock network, which keep their flavour | 0.935 mW | 0.935 mW |
+| of it registers, hold buffers and other logic | 1.301 mW | 0.278 mW |
+| Standard cells RVT / LVT / SLVT | 0 / 74,674 / 5,467 | 72,176 / 6,620 / 966 |
 
-Route time. Release 1.2's release run spent 9,408 s in detailed route against release 1.1's 1,720 s. Release 1.1's global route, routed again on this machine, took 1,821 s (run r40), so the machine is not the cause. Iteration 0 of r37's guides took 3.4 times release 1.1's CPU time with 44,772 markers; with the tree's double-spacing rule taken off the same guides, 33,302 markers and release 1.1's CPU time (runs r41, r42). The extra markers are on M4 to M7, the rule's layers. Main drops the rule: r46's tree keeps every pin within 100 ps (85.9 ps at worst, better than with the rule), the register clock pins within 57 ps and the port skew within 49.9 ps, and its detailed route took 1,552 s. Its stages up to the clock pins took 10,051 s with the swap stage's 3,293 s among them, beside other runs; with its views (1,155 s), sign-off command (about 1,330 s) and own checks, a clean `make signoff` should take about 3.8 hours at 8 threads. Records: `runs/r40_route_time.rst`, `runs/r39_vt_swap.rst`, `runs/r46_candidate_1_3.rst`.
+The leakage target, half of release 1.2's (1.118 mW), is missed by 0.095 mW. The SRAMs and the clock network keep 0.935 mW, which leaves 0.183 mW for every other cell. The 5,633 cells off the trees that kept LVT or SLVT leak 0.145 mW, and 4,720 of them have under 30 ps of setup slack through them at some corner, within a swap's delay of the 20 ps margin (`flow/vt_kept.tcl` on r47's build, Open). Even with every cell off the tree in RVT the block would leak about 1.08 mW. The total fell by 1.53 mW, more than the 1.02 mW of leakage saved: the standard cells' internal and switching power fell by 0.50 mW as well (11.71 to 10.19 mW for the standard cells in all), with the swap and the tree's new routing (wire length 655,126 um, against 672,808 um) both in it. Setup at TT and FF falls with the swap (+158.0 and +225.8 ps in `func`, against +221.2 and +280.5), as does setup in `shift` at SS (+92.6 ps, against +217.9), while hold rises at every corner.
+
+The release's views are the files in `views/` of commit 64ddaa1 (abstract LEF; late and early Liberty at SS, TT and FF), written by run r46 (main's candidate flow from an empty build folder, `make clock_pins` then `make signoff`) and rebuilt by r47 byte for byte. The timing models carry the RVT cells' arcs; the abstract adds the RVT implant layers (RVTN, RVTP) to its obstructions and is otherwise release 1.2's. The read-back passes on r47's views (every output figure lies 0.25 to 1.87 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps). The records are `runs/r39_vt_swap.rst` (the first draft of the stage), `runs/r40_route_time.rst`, `runs/r46_candidate_1_3.rst` and `runs/r47_release_1_3.rst`. The integration notes (`doc/integration.rst`) and the pin order (`doc/pin_order.rst`, unchanged) go with the views.
 
 ## Release 1.2
 
@@ -136,6 +150,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make vt_swap` | threshold-voltage recovery on the ECO's database (`12_eco.odb`), writing `final.odb`, `final.def`, `final.v` and `reports/vt_swap.txt`, `vt_swap.tsv`, `vt_swap_modes.txt` (specification, Power) |
 | `scripts/check_vt_swap.py build/flow/12_eco.def build/flow/final.def` | the swap moved no cell and no wire and changed masters only between flavours; the own check `check_vt_swap` (`scripts/test_check_vt_swap.sh` runs its good and bad pairs) |
 | `flow/power_kinds.tcl`, `scripts/power_breakdown.py` | kinds of cell, units and flavours of a routed database, and the power tables of a sign-off power report (specification, Power) |
+| `VT_KEPT_POWER=build/signoff/gnf_engine/power/instances.tsv VT_KEPT_KINDS=kinds.tsv openroad -exit -no_init -threads 4 flow/vt_kept.tcl` | read-only report on the cells that the swap left in LVT or SLVT: by kind (from the table of `flow/power_kinds.tcl`) and flavour, the setup slack of the worst path through each at any corner and their leakage at SS from the sign-off's power report (`reports/vt_kept.txt`, `vt_kept.tsv`); not a stage of `make signoff`; fails on a missing input, an unreadable power line or an unknown kind (`tests/cases/vt_kept_bad`) |
 | `flow/route_read.tcl` | detailed route of a global-routed database with the flow's settings, writing the markers of each iteration; used for the route-time reads (run r40's record) |
 | `make eco gds` | ECO on the routed database in two rounds (each repairs at SS and FF from its own extraction where a setup, hold, slew or capacitance miss or a router marker is left, and reroutes only the nets it changed, with those at the pins that DRT-1231 names and at router markers, holding every other wire as fixed), fill, then the threshold-voltage swap, the GDS and the routed picture |
 | `make congestion` | guide demand per global-routing cell, over the die and between the weight macros (`build/flow/reports/congestion*.png`) |
@@ -169,4 +184,4 @@ Every stage reruns only when the content of one of its inputs changes (`scripts/
 | `scripts/` | stage runner and own checks |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table, records and the sign-off record |
-| `views/` | hand-off views of main's candidate for release 1.3 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r46; the release run must rebuild them byte for byte, and their read-back runs in its own checks. Release 1.2's views are those of commit 2c0d3c3, release 1.1's those of 20348ca |
+| `views/` | hand-off views of release 1.3 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r46 and rebuilt byte for byte by the release run r47, whose own checks read them back. Release 1.2's views are those of commit 2c0d3c3, release 1.1's those of 20348ca |
