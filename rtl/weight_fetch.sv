@@ -48,6 +48,8 @@ module weight_fetch (
     logic [1:0]    macro_clock;
     logic [1:0]    cluster_clock;
     logic          write_clock;
+    logic          address_clock;
+    logic          read_data_clock;
 
     assign access_macro = weight_address[9];
     assign access_word = weight_address[8:3];
@@ -120,7 +122,14 @@ module weight_fetch (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (fetch | access_issue | reset),
+        .test_enable (scan_en),
+        .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
         if (fetch) begin
             address_q[0] <= fetch_address;
             address_q[1] <= fetch_address;
@@ -221,7 +230,16 @@ module weight_fetch (
         write_word_q <= merged_word;
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      ((state_q == MERGE && !weight_write) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clock)
+    );
+
+    // The load keeps its hold, because a write's response carries these bits too and a gate
+    // forced on by a reset would change them.
+    always_ff @(posedge read_data_clock) begin
         if (state_q == MERGE && !weight_write) begin
             read_data_q <= macro_word[access_macro][32 * access_part +: 32];
         end
