@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: all synth floorplan scan slices pdn gpl place report image clean ci \
-	stitch cts cts_report grt congestion route eco vt_swap final_report gds views signoff clock_pins
+	stitch cts cts_report grt congestion route eco vt_swap final_report gds views signoff clock_pins window_power
 
 all: report image
 
@@ -231,3 +231,17 @@ congestion: grt
 		$(PYTHON) scripts/congestion_image.py $(BUILD_DIR)/reports/congestion.tsv $(BUILD_DIR)/reports/congestion_die.png > $(BUILD_DIR)/reports/congestion.txt && \
 		$(PYTHON) scripts/congestion_image.py $(BUILD_DIR)/reports/congestion.tsv $(BUILD_DIR)/reports/congestion_weights.png \
 		--window 150 35 229.5 80 --scale 8 >> $(BUILD_DIR)/reports/congestion.txt'
+
+# power at SS over the workload's event window and over the whole simulation,
+# from a simulation of the final netlist; the damaged window record must fail
+WINDOW_POWER_DIR = $(BUILD_DIR)/window_power
+window_power: vt_swap final_report
+	bad=$$(mktemp -d) && cp tests/cases/window_power_bad/whole.log $$bad/ && \
+		! $(PYTHON) scripts/window_power.py --work $$bad --from tables && rm -rf $$bad
+	POWER_KINDS_ODB=$(BUILD_DIR)/final.odb POWER_KINDS_TSV=$(BUILD_DIR)/reports/power_kinds.tsv \
+		openroad -exit -no_init -threads 4 flow/power_kinds.tcl
+	$(PYTHON) scripts/window_power.py --netlist $(BUILD_DIR)/final.v --odb $(BUILD_DIR)/final.odb \
+		--spef $(BUILD_DIR)/final_SS.spef --kinds $(BUILD_DIR)/reports/power_kinds.tsv \
+		$(if $(wildcard build/signoff/gnf_engine/report.json),--report build/signoff/gnf_engine/report.json \
+		--signoff-instances build/signoff/gnf_engine/power/instances.tsv) \
+		--work $(WINDOW_POWER_DIR) --threads 4
