@@ -136,7 +136,7 @@ reason why no behaviour at the ports can differ.
      - bit 0 of the running in-edge count of destination 14 inverted after source 12 in ``edge_gather``, which counts one in-edge too few when sources 0 to 12 give an odd number
      - The templates of the directed gather events and a few more give node 14 three in-edges from nodes 1 to 3, node 15 nine, and nodes 0, 4 and 8 fifteen each, so group 3 has 9 gather cycles against 11 in every other group. Group 3 is then gathered first and its update pass starts on its sums with the array idle, and it reads the sums of node 15, the last destination, in the first cycle in which they are written. The projection is the quality feature and only node 15 has a score, positive from one sign of its sum in one event and from the other in a second. A pass that starts one cycle early reads an older sum of node 15 and loses node 15 from the candidates. The bench checks that each event keeps this shape before it compares the candidates with its own model.
 
-Two mutants of the current draw are not caught, and no test is planned for them.
+Three mutants of the current draw are not caught, and no test is planned for them.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,8 @@ Two mutants of the current draw are not caught, and no test is planned for them.
      - The entry is then loaded in every cycle in which the write pointer is on it. In such a cycle the entry holds no word that will be read, because it is either the next free entry or, with all nine entries in use, the head, whose word is already in the head register. The only other change is the head word while the queue is empty, which the node builder does not use. No behaviour at the ports can differ, so the ``write`` term of each entry's gate enable saves power and has no function.
    * - ``state_q == MERGE`` stuck at 1 in the load enable of the weight read data register
      - The register then also loads in every cycle while the last access was not a write. A weight read is answered in the cycle after its merge step, from the value loaded in that step, so every read returns the same data. The one change at the ports is ``ahb_hrdata`` after an OKAY weight write, which then shows a part of the word held at the weight macro instead of the data of the last weight read. AHB-Lite leaves HRDATA undefined in a write and the interface description gives it no value, so no test checks it.
+   * - the reset term stuck at 1 in the clock-gate enable of stage 1 of the sequencer's step pipeline
+     - The gate then passes every clock edge, so the stage's pass kind, group and last flag load in every cycle instead of only with a valid token. Every reader of those fields takes them together with ``stage_valid_q``, which is not gated, and an idle stage is never read. No behaviour at the ports can differ: the term only saves clock power, as every enable term of a gate that sits in front of a register with its own valid does.
 
 Known limits
 ============
