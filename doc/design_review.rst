@@ -245,3 +245,61 @@ the constraints), although it passes sign-off.
      - serious
      - The cause was read, not swept: release 1.1 routed again on this machine, and iteration 0 of release 1.2's guides with the rule and with it taken off. The double-spacing rule on the 622 upper tree nets made each router iteration about three times slower. Main drops the rule; the tree keeps every figure that the job asked for without it. The README and r33's record now say where r29 ran and that the machine is not the cause.
      - runs r40 to r42 (release 1.1 routed again on this machine in 1,821 s; iteration 0 of release 1.2's guides with and without the rule: 44,772 and 33,302 markers, the CPU time falling to release 1.1's); run r46 (the candidate without the rule: detailed route 1,552 s, worst tree pin 85.9 ps at SS, register clock pins 52.0 ps at TT, port skew 37.9 ps); release run r47 (detailed route 1,990 s, the whole clean run 14,731 s, 4.09 hours, with other runs beside it)
+
+Release 1.3 hand-off and the clock-gating plan
+==============================================
+
+Items found by reading the release 1.3 hand-off (the README, the records of
+runs r46 and r47, the specification's Power and Clock tree sections, the
+RTL, ``flow/vt_swap.tcl`` and ``flow/eco.tcl``), and by reading the plan for
+release 1.4's clock gates once for failures where its parts meet (G1 to
+G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. The MAC lanes ran free: an idle lane loaded a zero operand and added a zero product, so its 1,792 operand, weight, product and accumulator registers and their leaf buffers clocked on every edge, and the free-running registers took 3.80 of release 1.2's 4.21 mW of register power. The 101 gates covered 70% of the register clock pins, all of them quiet ones.
+     - serious
+     - Clock gates in the RTL (specification, Clocks, resets and test): the lane pipeline per lane pair and stage, each stage on the step valid of its own cycle, the node file's operands, the gather's messages, sums and walk, and the quiet banks, each on its load condition. The lane gates sit in the slot table beside their registers.
+     - the locked bench, every case bit-exact (interval 350, latency 379); run r49 (the lane gates alone, judged at global route); run r50 (main's candidate: 98.1% of register clock pins behind a gate, 39.86 mW over the whole workload against 42.20; over the event window 15.39 mW of standard-cell power against 14.80, a miss that the gated branches' own buffers cause)
+   * - C2. The power figure was not the block's running power. The sign-off reads it over the whole workload simulation, of which the one-time configuration load takes 62.7%, and the specification gave no window length, so every figure and saving estimate was an average that a trigger running events without pause never sees.
+     - serious
+     - ``make window_power`` reads the power at SS over the event window, from the first stub word to the last candidate word, and over the whole simulation, from a simulation of the final netlist, and fails where the window, the activity or a power line cannot be read. The specification states both lengths and both figures; the sign-off's figure stays the signed-off one.
+     - ``make window_power`` on release 1.3's build (whole simulation 42.190 mW against the sign-off's 42.202 mW; event window 46.908 mW) and on run r50's; its bad input ``tests/cases/window_power_bad``
+   * - C3. The swap gave away the slew margin: the worst signal slew at SS rose to 319.2 ps against the Liberty limit of 320 ps, while the route and ECO repairs keep 40% and 10% under it.
+     - minor
+     - The swap stage keeps every signal pin at SS at or under 90% of its limit, or not above its value before the swap where it was already over that, and ``check_vt_swap`` reads the stage's summary against that rule.
+     - the stage on release 1.3's ECO database (worst 286.8 ps, setup and hold as r47's); run r50; ``check_vt_swap`` and its five bad summaries in ``tests/cases/vt_swap_margin``
+   * - C4. The clean run took 4.09 hours, over the 4-hour aim, with the swap stage at 3,434 s, since after any take-back it tried every remaining cell again.
+     - minor
+     - A later single pass tries a cell again only where its recorded miss, shifted by its own swap's effect there, would now pass.
+     - the stage on release 1.3's ECO database (passes after the first 17 s, against 1,367 s in r47); run r50's stage times
+   * - C5. With most registers behind gates, the tree stage hung the weight macros' clock buffers from nets 98.6 and 144.6 um away, beside the nearest ungated leaf, and the builder left one register on an upper net at 117.6 ps of clock-pin slew at SS (run r50's first tree).
+     - serious
+     - An SRAM clock buffer hangs from the net two levels above the nearest free leaf or from the ungated net into the nearest clock gate, whichever is closer. A register on an upper net joins the nearest leaf of its own branch.
+     - run r50 (SRAM clock buffers within 35.5 um of their source; the stray register moved 22.3 um to a leaf). Still open: r50's clock-pin report reads 11 buffer inputs over 100 ps at SS under buffers that a gate drives, and four register clock pins over 60 ps at TT
+   * - G1. One enable for the node file's ``slot_raw_q`` and ``operand_q``, two consecutive stages, gives a stale operand on the last step before idle or the first after it, and wrong scores on every event.
+     - serious
+     - Each has its own gate, on the valid of the step that it captures: ``slot_valid_q`` (stage 2) and ``operand_valid_q`` (stage 3), registered in the node file from the sequencer's stage 1 valid.
+     - the locked bench, every case bit-exact
+   * - G2. Most of the estimated saving was the SRAM clock gates', which rests on the fakeram7 view's flat charge at the clock pin whatever the chip enable does.
+     - serious
+     - The SRAM clocks stay ungated, and the specification says why (Power, Further savings).
+     - the specification, Power
+   * - G3. An ICGx4 at a macro clock pin arrives about 25 ps after today's BUFx12f and takes most of the lead that meets the macros' 50 ps hold at 760 inputs (run r08 read -19.7 ps of hold at FF on a stub buffer input with a late macro clock).
+     - serious
+     - No gate at an SRAM clock pin. The SRAM clock buffers stay BUFx12f beside each macro, now fed one stage or more ahead of the gated registers (C5).
+     - hold at FF and the SRAM clock figures in run r50
+   * - G4. The duties behind the estimates are diluted by the configuration load, so a target on the whole workload passes on the dilution alone.
+     - serious
+     - Targets over the event window as well (C2).
+     - the event-window figures of release 1.3 and of run r50
+   * - G5. A leakage target equal to release 1.3's fails by construction once the new gates keep LVT.
+     - minor
+     - The leakage target is release 1.3's plus 22 uW for the new gates and the buffers beside them, with their leakage given apart.
+     - run r50's leakage by kind

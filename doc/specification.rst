@@ -556,6 +556,51 @@ Every clock gate is an ICGx1 cell behind the ``clock_gate`` wrapper, with its
 test enable on ``scan_en``. Every gate enable is forced on while its domain is
 in reset, so gated registers see the synchronous reset.
 
+A register group runs free only where it must see every edge: the valids
+that drive the gates, one-cycle pulses, synchronizers and small control
+flags. Every other group sits behind a gate whose enable is the valid of the
+step whose data the group captures at that edge, so consecutive pipeline
+stages have enables of their own, one cycle apart. Each enable comes from a
+register, or from a short cone behind registers, because the gate's clock
+arrives a leaf stage ahead of its registers' clocks. Where one register would
+drive gates across the lane array, each lane cluster has its own copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - lane operand, weight byte and start
+     - one per lane pair, 16
+     - the cluster's step valid (``valid_q``)
+   * - lane product and clear
+     - one per lane pair, 16
+     - the step valid one cycle later (``product_valid_q``)
+   * - lane accumulator
+     - one per lane pair, 16
+     - the step valid two cycles later (``accumulate_valid_q``)
+   * - lane settings (select, last, shifts, ReLU, head)
+     - one per cluster, 2
+     - any step of the cluster in stages 3 to 6
+   * - node file ``slot_raw_q`` and ``operand_q``
+     - 2
+     - the valid of step stage 2 and of stage 3, each from its own register
+   * - gather messages and sums
+     - 2
+     - ``token_valid_q`` and ``message_valid_q``
+   * - gather token, walk, analysis and order registers
+     - 4
+     - ``active_q``, ``running_q``, and the first two cycles after an adjacency load
+   * - quiet banks of the node builder, pairing, sorter, bridge, weight fetch, stub inputs, sequencer stages, configuration counters and edge finder
+     - 46
+     - each bank's own load condition
+
+A lane gate replaces the zero-operand hold of an idle lane: the lane's
+registers keep their values between steps, and the accumulate add with its
+clear stays a one-cycle loop with no hold multiplexer. The SRAM clocks are
+not gated (see Power).
+
 For test, every flip-flop is a scan flip-flop (SDFHx1) but those inside the
 reset synchronizers and the first stage of each clock-crossing synchronizer,
 so that no chain ends on a synchronizer's first stage. Sixteen chains are stitched by location within clock-gate
@@ -593,7 +638,7 @@ object by its place in the tree rather than by name.
      - gated branches, whose arrival they balance against the free registers
      - default
    * - clock gates
-     - ICGx4 (100 on ``core_clk``, one on ``fab_clk``), each near its enable logic
+     - ICGx4 (202 on ``core_clk``, three on ``fab_clk``), each near its enable logic, and the 48 lane gates in free rows of the lane bands at the middle of their registers' slots
      - a BUFx24 beside the gate, which starts an H-tree of the branch
      - default
    * - copies of long upper buffers
@@ -610,7 +655,7 @@ object by its place in the tree rather than by name.
      - default
    * - SRAM clock buffers
      - one BUFx12f beside each macro's clock pin
-     - the macro's clock pin, from the net two levels above the nearest free leaf
+     - the macro's clock pin, from the net two levels above the nearest free leaf or from the ungated net into the nearest clock gate, whichever is closer
      - default
 
 The RTL instantiates every clock gate as an ICGx1 behind the ``clock_gate``
@@ -657,10 +702,20 @@ at the register clock pins at TT and 37.9 ps of port skew (runs r46 and
 r47, release 1.3), against
 94.6, 50.2 and 31.1 ps with it (run r37).
 
-The SRAM clock pins are driven one tree level above the registers' leaves,
-so each macro takes its clock ahead of the registers that feed it. This
-meets the macros' 50 ps hold time with few hold buffers and costs setup into
-the macros, which has over 300 ps at SS.
+The SRAM clock pins are driven one tree level or more above the registers'
+leaves, so each macro takes its clock ahead of the registers that feed it.
+This meets the macros' 50 ps hold time with few hold buffers and costs setup
+into the macros, which has over 300 ps at SS. Since release 1.4 most
+registers beside the macros sit behind clock gates, and the nearest ungated
+leaf lay up to 144.6 um from a weight macro (run r50's first tree). The
+buffer therefore hangs from the ungated net into the nearest clock gate
+where that is closer than the nearest free leaf, which puts the macro's edge
+a gate and a leaf stage ahead of the gated registers.
+
+The builder can leave a lone register on an upper net among leaf buffers
+(one in run r50's first tree, at 117.6 ps of clock-pin slew at SS). The stage
+moves any such register to the nearest leaf of its own branch, the same gate
+and clock, so that it waits as long as its neighbours.
 
 Slew
 ~~~~
@@ -781,9 +836,19 @@ the present tree at global route, and gives their figures.
 Power
 =====
 
-Power is judged at SS on the testbench's ``workload`` test (30 events in
-10,450 cycles, one event every 350 cycles, ``core_clk`` at 0.998 ns and
-``fab_clk`` at 4 ns), with the extracted parasitics of the routed block. The
+Power is judged at SS on the testbench's ``workload`` test, with the
+extracted parasitics of the routed block. The simulation runs 30,155.27 ns
+(the sign-off's ``workload_ns``, 30,216 ``core_clk`` cycles at 0.998 ns, with
+``fab_clk`` at 4 ns). It begins with the one-time load of 651 AHB writes,
+which fills the first 62.7% of it, and then runs 30 events of 350 cycles
+each. The event window, from the first stub word to the last candidate word,
+runs from 18,903.6 to 29,612.2 ns (10,730 cycles). The sign-off's figure,
+over the whole simulation, is the signed-off one. The figures over the event
+window are those of a trigger that runs events without pause, and come from
+``make window_power``, which simulates the same bench run on the final
+netlist, traces the activity over each window and reads the power with the
+same views and parasitics; over the whole simulation it reads release 1.3's
+power within 0.03% of the sign-off's (42.190 against 42.202 mW). The
 total is the sum over the instances plus a fixed figure for each SRAM (4.0 mW
 for a 64x256, 2.0 mW for a 128x64 and 1.5 mW for a 256x32 macro, 15.0 mW for
 the six). The fixed figures come on top of the SRAMs' own fakeram7 Liberty
@@ -951,9 +1016,13 @@ insertion and skew. Registers, hold buffers and all other cells may swap.
    * - Order
      - most setup slack through the cell first, straight to RVT in batches, then SLVT to LVT, then one cell at a time until no cell qualifies
    * - A single swap stands
-     - every pin whose paths it can change (the cell's own, the drivers of its inputs, and for a register the registers on its clock net) keeps 20 ps of setup, and keeps its hold slack or at least the worst hold of any corner before the swap
+     - no signal pin on the cell's nets rises over its slew bar, and every pin whose paths it can change (the cell's own, the drivers of its inputs, and for a register the registers on its clock net) keeps 20 ps of setup, and keeps its hold slack or at least the worst hold of any corner before the swap
+   * - Signal slew at SS
+     - every signal pin at most 90% of its Liberty limit (288 ps at 320 ps), or, where a pin was above that before the swap, not above its value before
    * - A miss after a batch
-     - the swaps on the path are taken back (for hold, also those on its nets and clock nets)
+     - the swaps on the path are taken back (for hold, also those on its nets and clock nets); for slew, the nearest swapped driver of the pin's net, else a driver of its inputs, else a load on the net
+   * - Later single passes
+     - a cell is tried again only where its recorded miss, shifted by its own swap's effect there, would now pass
 
 The stage then reads setup at SS in each sign-off mode in a session of its
 own and fails under 20 ps. It writes its swap list (``reports/vt_swap.tsv``)
@@ -1068,6 +1137,22 @@ existing clock gate is enabled in more than 13.8% of the cycles, so none is
 a candidate for removal. Buffer resizing moves cells and reroutes their
 nets, and at 0.04 mW it is not worth an ECO.
 
+Over the event window of release 1.3 (``make window_power`` on run r47's
+build) the chip enables are high 33.6% (templates), 2.7% and 2.6% (stub
+buffers) and 10.3% (weights) of the cycles, so the SRAM item falls to about
+13.7 mW, and the lane items to about a third of their workload figures
+(step valid 67.1% of the window). The SRAM clocks stay ungated: a compiled
+SRAM gates its own clock, and a gate at the macro pin would take the lead
+that meets the macros' hold.
+
+Release 1.4's candidate (run r50) gates 98.1% of the register clock pins
+with 205 gates and reads 39.86 mW over the whole workload, 2.34 mW under
+release 1.3. Over the event window its standard cells take 15.39 mW against
+release 1.3's 14.80 mW: the registers save 1.42 mW, and the gated branches'
+own buffers cost 2.02 mW more, since each new gate drives a BUFx24 of its
+own and the early lane branches are balanced by delay buffers that run on
+every edge. Run r50's record gives the tables.
+
 Floorplan
 =========
 
@@ -1133,6 +1218,10 @@ first synthesis, and later netlists keep it:
      - 112.590
 
 After the freeze an RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit message. The derivation of the outline
+or a failing test, named in its commit message. The freeze was lifted once,
+for release 1.4's clock gates (reason: Power, Further savings, on run r47's
+power report), and set again on the commit that carries them. Function did
+not change: the reference model, the interface description and the
+testbench's cases are those of release 1.3. The derivation of the outline
 from the first synthesis is kept in the floorplan section of the run
 records.

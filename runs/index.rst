@@ -453,5 +453,25 @@ placement.
      - DRC and LVS clean
      - 62.2% utilization
 
+   * - :doc:`r49_lane_gates`
+     - 48b9166's lane, node-file and gather gates, before the quiet banks
+     - ``make grt``: 159 gates, lane gates in slots, no overflow, setup +30.8 ps at SS after repair; not routed
+     - +30.8 (SS, flow)
+     - 0
+     - 2.6 (FF, flow)
+     -
+     - global route only
+     -
+
+   * - :doc:`r50_candidate_1_4`
+     - e1b41d6 then 2e5ccbf, empty build folder
+     - ``make grt``, then ``make signoff``: SIGNOFF FAIL on ``clocks`` (four register clock pins at 67.1 ps at TT), ``rebuilt`` and ``record``; 11 tree buffer inputs over 100 ps at SS; power 39.86 mW, leakage 1.288 mW; 98.1% of register clock pins gated
+     - +20.0 (SS, sign-off)
+     - 0
+     - 9.8 (FF)
+     - 0
+     - DRC (two draws) and LVS clean
+     - 63.2% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -6,9 +6,11 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 The picture shows the placed database of run r47, the release 1.3 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/r46_routed.png` shows the routed wires of release 1.3, and `runs/r46_clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates); run r46 drew both and r47 drew them again byte for byte. Release 1.2's are `runs/routed.png` and `runs/clock_slew_TT.png` (r37). The placement is that of releases 1.0 to 1.2, and the placed picture, first committed from r19, was drawn again byte for byte (`make image` in r47's clone after r48).
 
+**Release 1.4 is not released yet.** Main carries its clock gates (RTL commit 48b9166), the slot stage for the lane gates, the swap stage with a slew margin, the tree stage's SRAM clock and stray-register rules and the event-window power script. Its candidate run r50 (below, "Release 1.4, in progress") gives SIGNOFF FAIL on the clock-pin slew at TT and does not meet the tree's 100 ps limit, so its views are not committed, and every figure of the targets table below is still release 1.3's.
+
 **Release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3 keeps the RTL, outline, floorplan, placement and constraints of release 1.2 and changes two things (see "Release 1.3"): a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and the upper clock-tree nets at the default wire rule, since the double-spacing rule made detailed route five times slower. Run r47, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 64ddaa1 with an empty build folder, gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), and all ten own checks passed on its routed database, `check_vt_swap` and `check_views` among them, in 14,731 s (4.09 hours) at 8 threads. Run r48, `signoff run signoff/gnf_engine.toml --release` on r47's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Leakage at SS is 1.213 mW against release 1.2's 2.237 mW, and total power 42.20 mW against 43.73 mW: the leakage target of half of release 1.2's (1.118 mW) is missed, and the total fell by more than the leakage saved, as the job asked (see Open). Setup at SS is +20.0 ps in `func` and hold is above release 1.2's at every corner; every clock-tree pin is inside 100 ps (worst 85.9 ps at SS), the register clock pins are within the tree's 57 ps target at TT (52.0 ps), and the port skew is 37.9 ps (limit 49.9 ps). The targets table and the release sections give the figures of the released commits.
 
-The RTL is frozen from commit 895f572 on. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
+The RTL is frozen from commit 48b9166 on, the commit that carries release 1.4's clock gates. It was frozen from 895f572 until the freeze was lifted for that change alone, whose reason is the specification's Power section, Further savings (run r47's power report). The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
@@ -47,6 +49,8 @@ Closed: the specification, interface, microarchitecture and test plan (`doc/`), 
 
 Open:
 
+- Release 1.4 (issue of the clock gates) is not built: its candidate r50 fails the tree's limits and the event-window power target, and misses the leakage target of 1.235 mW (1.288 mW); see "Release 1.4, in progress". The next attempt needs a tree change for gated branches (a lane gate driving its leaves without a BUFx24 of its own, no delay buffers on the free clock, and copies of a buffer that a gate drives where its sinks spread over 60 um) and a keep on the step-valid copies in synthesis, then a new candidate and a clean release run.
+- Main's swap stage now keeps the 90% slew margin (r50: 283.9 ps) and no longer retries every cell after a take-back (passes after the first: 7 s in r50); release 1.3's figures below predate it.
 - The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW (r47), against 2.237 mW. What kept each kind of cell from RVT (`flow/vt_kept.tcl` on r47's build and its power report; setup slack is the worst path through the cell at SS, TT or FF):
 
   | Kind | Cells kept LVT / SLVT | Their leakage at SS | Under 30 ps of setup through the cell | Held back by |
@@ -72,6 +76,37 @@ Open:
 - The clock network's power of release 1.1 was not read, so the trees of releases 1.1 and 1.2 are compared by total power only (43.7 against 42.6 mW).
 - Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
 - A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
+
+## Release 1.4, in progress
+
+Release 1.4 gates the clocks of the free-running registers in the RTL (specification, Clocks, resets and test) and rebuilds the block on release 1.3's outline, floorplan and constraints. Run r50 (`runs/r50_candidate_1_4.rst`) built main from an empty build folder at 8 threads: `make grt` on commit e1b41d6, then `make signoff` on 2e5ccbf. It gave SIGNOFF FAIL with 27 groups passed; `clocks` failed on four register clock pins of the weight fetch at 67.1 ps at TT (limit 60 ps), and `rebuilt` and `record` failed as they must while the committed views and record are release 1.3's. Its own clock-pin report reads 11 tree buffer inputs over the 100 ps clock-path limit at SS (worst 120.2 ps), all under a buffer that a clock gate drives. It is therefore not a release candidate.
+
+| Figure at SS unless named | r50 | Release 1.3 (r47) | Target of the job |
+|---|---|---|---|
+| Register clock pins behind a clock gate | 11,207 of 11,429 (98.1%), 205 gates | 7,964 of 11,352 (70.2%), 101 gates | at least 95% |
+| Power, whole workload (sign-off) | 39.86 mW | 42.20 mW | at most 40.2 mW |
+| Standard cells over the event window (`make window_power`) | 15.39 mW | 14.80 mW | 1.2 mW below release 1.3's, missed |
+| of it registers / clock network / hold buffers / other logic | 3.22 / 6.29 / 0.02 / 5.87 mW | 4.64 / 4.26 / 0.02 / 5.88 mW | |
+| Standard cells over the whole workload (`make window_power`) | 7.84 mW | 10.18 mW | |
+| Leakage | 1.288 mW, clock network 0.236 mW of it | 1.213 mW, clock network 0.162 mW | at most 1.235 mW, missed |
+| Setup in `func`, SS / TT / FF | +20.0 / +149.8 / +220.0 ps | +20.0 / +158.0 / +225.8 ps | at least +20 ps at SS |
+| Setup in `shift` at SS | +162.2 ps | +92.6 ps | met |
+| Hold, SS / TT / FF, both modes | +13.1 / +19.0 / +9.8 ps | +31.1 / +17.3 / +8.9 ps | at least +6 ps |
+| Worst tree pin, SS / TT / FF | 120.2 / 116.1 / 116.9 ps, 11 buffer inputs over 100 ps at SS | 85.9 / 82.5 / 84.8 ps | 100 ps, missed |
+| Register clock pins at TT | 67.0 ps, four over 60 ps | 52.0 ps | 57 ps, missed |
+| Port skew | 25.9 ps | 37.9 ps | 49.9 ps |
+| Hold buffers | 1,326 | 2,027 | |
+| Worst signal slew | 283.9 ps (274.4 before the swap) | 319.2 ps | at most 288 ps |
+| SLVT share | 1,008 of 80,207 standard cells (1.26%) | 1.21% | |
+| Interval, latency | 350, 379 cycles | 350, 379 | 350, at most 400 |
+| Coverage, mutants | 99.6% lines, 99.3% branches; 96.7% of all and 90.0% of control mutants | 99.6, 99.3; 96.7, 95.0 | release 1.3's bars |
+| Stages | route 2,515 s, ECO 3,831 s, swap 3,034 s, views 1,528 s | 1,990, 3,222, 3,434, 1,180 s | clean run within 4 hours |
+
+What holds it back (run r50's record gives the detail):
+
+- The tree. A buffer that a clock gate drives is not copied, and behind the node file's sum gates, the sorter's result gate and the sequencer's event gate it now drives 8 to 14 BUFx24 copies over 80 to 100 um, up to 120.2 ps at SS. Four weight-fetch register clock pins read 67.1 ps at TT.
+- The event window. The registers take 1.42 mW less over the window, but the clock network takes 2.02 mW more: 286 more buffers above the leaves (the BUFx24 beside each new gate and the delay buffers that balance the early lane branches, which run on every edge) and 222 more leaf buffers, whose internal power doubled. Over the whole workload, where the enables are high a quarter of the time or less, the block saves 2.34 mW.
+- Synthesis merges the per-cluster copies of the lane step valid, and the node file's two valids, into the sequencer's `stage_valid_q`, so one register drives the gates across the array. The flow keeps no copy yet.
 
 ## Release 1.3
 
@@ -151,6 +186,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `scripts/check_vt_swap.py build/flow/12_eco.def build/flow/final.def` | the swap moved no cell and no wire and changed masters only between flavours; the own check `check_vt_swap` (`scripts/test_check_vt_swap.sh` runs its good and bad pairs) |
 | `flow/power_kinds.tcl`, `scripts/power_breakdown.py` | kinds of cell, units and flavours of a routed database, and the power tables of a sign-off power report (specification, Power) |
 | `VT_KEPT_POWER=build/signoff/gnf_engine/power/instances.tsv VT_KEPT_KINDS=kinds.tsv openroad -exit -no_init -threads 4 flow/vt_kept.tcl` | read-only report on the cells that the swap left in LVT or SLVT: by kind (from the table of `flow/power_kinds.tcl`) and flavour, the setup slack of the worst path through each at any corner and their leakage at SS from the sign-off's power report (`reports/vt_kept.txt`, `vt_kept.tsv`); not a stage of `make signoff`; fails on a missing input, an unreadable power line or an unknown kind (`tests/cases/vt_kept_bad`) |
+| `make window_power` | power at SS over the workload's event window (first stub word to last candidate word) and over the whole simulation, from a simulation of the final netlist with the routed parasitics, by kind, unit and flavour (`build/flow/window_power/tables_*.rst`, `summary.txt`); shows its bad input failing first (`tests/cases/window_power_bad`) |
+| `scripts/gate_duty.py --odb build/flow/final.odb --kinds build/flow/reports/power_kinds.tsv --work build/flow/window_power` | each clock gate's enable duty over both windows, the share of register clock pins behind a gate and the free register groups; fails on a cut activity table (`tests/cases/gate_duty_bad`) |
 | `flow/route_read.tcl` | detailed route of a global-routed database with the flow's settings, writing the markers of each iteration; used for the route-time reads (run r40's record) |
 | `make eco gds` | ECO on the routed database in two rounds (each repairs at SS and FF from its own extraction where a setup, hold, slew or capacitance miss or a router marker is left, and reroutes only the nets it changed, with those at the pins that DRT-1231 names and at router markers, holding every other wire as fixed), fill, then the threshold-voltage swap, the GDS and the routed picture |
 | `make congestion` | guide demand per global-routing cell, over the die and between the weight macros (`build/flow/reports/congestion*.png`) |
