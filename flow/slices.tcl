@@ -279,14 +279,14 @@ foreach entry [lsort -index 1 -integer [lsort -index 0 -integer $selects]] {
     set select_x [expr {$select_x + $flop_width + $site_width}]
 }
 
-# every slot on a row segment and clear of the others
-set taken [dict create]
-foreach {inst x y group} $slots {
+# each slot on a row segment and clear of the others
+proc claim_slot {inst x y width} {
+    global rows_by_y taken site_width dbu
     set orient ""
     if {[dict exists $rows_by_y $y]} {
         foreach segment [dict get $rows_by_y $y] {
             lassign $segment low high row_orient
-            if {$x >= $low && $x + $flop_width <= $high} {
+            if {$x >= $low && $x + $width <= $high} {
                 set orient $row_orient
             }
         }
@@ -294,7 +294,7 @@ foreach {inst x y group} $slots {
     if {$orient eq ""} {
         fail "slot of [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] is on no row"
     }
-    for {set site [expr {$x / $site_width}]} {$site < ($x + $flop_width + $site_width - 1) / $site_width} {incr site} {
+    for {set site [expr {$x / $site_width}]} {$site < ($x + $width + $site_width - 1) / $site_width} {incr site} {
         if {[dict exists $taken "$y $site"]} {
             fail "slots of [$inst getName] and [dict get $taken "$y $site"] overlap"
         }
@@ -303,6 +303,11 @@ foreach {inst x y group} $slots {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+}
+
+set taken [dict create]
+foreach {inst x y group} $slots {
+    claim_slot $inst $x $y $flop_width
 }
 
 # Each lane gate sits in the free row nearest the middle of the slots that it
@@ -360,25 +365,7 @@ if {[llength $gate_slots] / 4 != $lanes / 2 * 3} {
     fail "found [expr {[llength $gate_slots] / 4}] clock gates on the lane slots, expected [expr {$lanes / 2 * 3}]"
 }
 foreach {inst x y group} $gate_slots {
-    set orient ""
-    foreach segment [dict get $rows_by_y $y] {
-        lassign $segment low high row_orient
-        if {$x >= $low && $x + $gate_width <= $high} {
-            set orient $row_orient
-        }
-    }
-    if {$orient eq ""} {
-        fail "gate slot of [$inst getName] is on no row"
-    }
-    for {set site [expr {$x / $site_width}]} {$site < ($x + $gate_width + $site_width - 1) / $site_width} {incr site} {
-        if {[dict exists $taken "$y $site"]} {
-            fail "gate slot of [$inst getName] overlaps [dict get $taken "$y $site"]"
-        }
-        dict set taken "$y $site" [$inst getName]
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    claim_slot $inst $x $y $gate_width
 }
 lappend slots {*}$gate_slots
 

@@ -16,15 +16,14 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", "-threads", "2",
                            os.path.abspath(__file__), *sys.argv[1:]])
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_breakdown import InputError, table  # noqa: E402
+
 KIND_COLUMNS = ("instance", "kind", "unit", "gate", "registers")
 ACTIVITY_COLUMNS = ("net", "density", "duty")
 WINDOW_KEYS = ("start_ps", "end_ps", "cycles", "simulation_ps", "rises")
 WINDOWS = ("whole", "window")
 AGREEMENT = 0.01
-
-
-class InputError(Exception):
-    pass
 
 
 def need_file(path):
@@ -169,14 +168,6 @@ def gate_label(name):
 
 def percent(value):
     return f"{100 * value:.3f}"
-
-
-def table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return "\n".join(lines) + "\n"
 
 
 def figures(gate, nets, activity, spans):
