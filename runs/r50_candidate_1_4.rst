@@ -72,10 +72,15 @@ Stages
      - 1,528
      - 1,180
      - not committed
-   * - sign-off command
-     - about 1,900
-     -
-     - SIGNOFF FAIL: ``clocks``, ``rebuilt``, ``record``
+   * - sign-off command and own checks
+     - 2,535
+     - 2,265
+     - SIGNOFF FAIL: ``clocks``, ``rebuilt``, ``record``; own checks 9 of 10, ``check_clock_transition`` failed
+
+``make signoff`` took 14,204 s from the start of detailed route, and the
+stages before it 3,045 s, so the build took about 4.8 hours with a CI
+rehearsal, the helpers' runs and two DRC draws beside it. The map of the
+register clock pins' slew at TT is ``runs/r50_clock_slew_TT.png``.
 
 Sign-off
 ========
@@ -89,7 +94,10 @@ Sign-off
    SIGNOFF FAIL gnf_engine (not signed off): 27 passed; failed: clocks, rebuilt, record
 
 ``rebuilt`` and ``record`` compare with release 1.3's views and figures and
-must fail here. Setup at SS is +20.0 ps in ``func`` and +162.2 ps in
+must fail here. Of the own checks, ``check_clock_transition`` failed on the
+tree buffer inputs over 100 ps (worst 120.2 ps at SS); the other nine passed, ``check_views`` (the read-back of r50's own
+views), ``check_vt_swap`` with the new slew-margin rule, ``check_eco`` and
+``check_slots`` with the lane gates among them. Setup at SS is +20.0 ps in ``func`` and +162.2 ps in
 ``shift``; hold is +13.1, +19.0 and +9.8 ps at SS, TT and FF; port skew
 25.9 ps; power 39.86 mW and leakage 1.288 mW at SS; IR drop 1.86%; mutants
 96.7% of all and 90.0% of control, with a new survivor that the test plan

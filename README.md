@@ -100,7 +100,8 @@ Release 1.4 gates the clocks of the free-running registers in the RTL (specifica
 | SLVT share | 1,008 of 80,207 standard cells (1.26%) | 1.21% | |
 | Interval, latency | 350, 379 cycles | 350, 379 | 350, at most 400 |
 | Coverage, mutants | 99.6% lines, 99.3% branches; 96.7% of all and 90.0% of control mutants | 99.6, 99.3; 96.7, 95.0 | release 1.3's bars |
-| Stages | route 2,515 s, ECO 3,831 s, swap 3,034 s, views 1,528 s | 1,990, 3,222, 3,434, 1,180 s | clean run within 4 hours |
+| Stages | route 2,515 s, ECO 3,831 s, swap 3,034 s, views 1,528 s; about 4.8 h in all with other runs beside it | 1,990, 3,222, 3,434, 1,180 s; 4.09 h | clean run within 4 hours |
+| Own checks | 9 of 10; `check_clock_transition` failed | 10 of 10 | all |
 
 What holds it back (run r50's record gives the detail):
 
