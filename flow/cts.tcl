@@ -554,76 +554,11 @@ proc clock_port_of {net} {
     return {}
 }
 
-# A register that the builder leaves on an upper net (a stub of the edge
-# finder at 117.6 ps of clock-pin slew at SS in run r50) joins the nearest
-# leaf of its own branch, so that it waits as long as its neighbours.
-set branch_leaves [dict create]
-foreach inst [$block getInsts] {
-    if {![llength [leaf_sinks $inst 0]]} {
-        continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    dict lappend branch_leaves [list [clock_gate_of $output] [clock_port_of $output]] $inst
-}
-set rehung {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
-        continue
-    }
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        continue
-    }
-    set net [$pin getNet]
-    set upper 0
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        if {[string match ICG* [[$load getMaster] getName]]} {
-            set upper 1
-        } elseif {[string match BUF* [[$load getMaster] getName]]} {
-            set output [[$load findITerm Y] getNet]
-            if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
-                set upper 1
-            }
-        }
-    }
-    set branch [list [clock_gate_of $net] [clock_port_of $net]]
-    if {!$upper || ![dict exists $branch_leaves $branch]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set best {}
-    set best_distance 0
-    foreach leaf [dict get $branch_leaves $branch] {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    $pin disconnect
-    $pin connect [[$best findITerm Y] getNet]
-    lappend rehung [format "%-56s from %-32s to %-32s %.1f um away" [$inst getName] [$net getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-puts "registers moved from upper nets to a leaf: [llength $rehung]"
-if {[llength $rehung]} {
-    puts [join $rehung \n]
-}
-
 # Each SRAM clock pin gets a buffer of its own, driven from the net two
-# levels above the nearest ungated leaf buffer, or from the ungated net into
-# the nearest clock gate where that is closer. Most registers beside the
-# weight macros sit behind the lane gates, and the nearest ungated leaf there
-# lay 98.6 and 144.6 um away in run r50. The macro then takes its clock one
-# or more stages ahead of the registers: its 50 ps hold time on every input
-# is met with few hold buffers, and setup into and out of the macros keeps
-# over 300 ps at SS (run r08), which pays for the earlier edge.
+# levels above the nearest ungated leaf buffer. The macro then takes its
+# clock about one stage ahead of the registers: its 50 ps hold time on every
+# input is met with few hold buffers, and setup into and out of the macros
+# keeps over 300 ps at SS (run r08), which pays for the earlier edge.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -641,22 +576,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {$flops} {
-        set upper [[$inst findITerm A] getNet]
-        foreach iterm [$upper getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set upper [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-        lappend leaves $inst $upper
-    }
-}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set input [[$inst findITerm CLK] getNet]
-    if {[clock_gate_of $input] eq "root" && [clock_port_of $input] eq "core_clk"} {
-        lappend leaves $inst $input
+        lappend leaves $inst $output
     }
 }
 set sram_report {}
@@ -665,17 +585,22 @@ foreach inst $sram_clocks {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best {}
     set best_distance 0
-    foreach {buffer source} $leaves {
+    foreach {buffer net} $leaves {
         lassign [$buffer getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $buffer
             set best_distance $distance
-            set upper $source
         }
     }
     if {$best eq ""} {
-        fail "no leaf or gate of the core_clk tree for [$inst getName]"
+        fail "no leaf of the core_clk tree for [$inst getName]"
+    }
+    set upper [[$best findITerm A] getNet]
+    foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set upper [[[$iterm getInst] findITerm A] getNet]
+        }
     }
     set index [llength $sram_report]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]

@@ -279,14 +279,14 @@ foreach entry [lsort -index 1 -integer [lsort -index 0 -integer $selects]] {
     set select_x [expr {$select_x + $flop_width + $site_width}]
 }
 
-# each slot on a row segment and clear of the others
-proc claim_slot {inst x y width} {
-    global rows_by_y taken site_width dbu
+# every slot on a row segment and clear of the others
+set taken [dict create]
+foreach {inst x y group} $slots {
     set orient ""
     if {[dict exists $rows_by_y $y]} {
         foreach segment [dict get $rows_by_y $y] {
             lassign $segment low high row_orient
-            if {$x >= $low && $x + $width <= $high} {
+            if {$x >= $low && $x + $flop_width <= $high} {
                 set orient $row_orient
             }
         }
@@ -294,7 +294,7 @@ proc claim_slot {inst x y width} {
     if {$orient eq ""} {
         fail "slot of [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] is on no row"
     }
-    for {set site [expr {$x / $site_width}]} {$site < ($x + $width + $site_width - 1) / $site_width} {incr site} {
+    for {set site [expr {$x / $site_width}]} {$site < ($x + $flop_width + $site_width - 1) / $site_width} {incr site} {
         if {[dict exists $taken "$y $site"]} {
             fail "slots of [$inst getName] and [dict get $taken "$y $site"] overlap"
         }
@@ -305,70 +305,6 @@ proc claim_slot {inst x y width} {
     $inst setPlacementStatus FIRM
 }
 
-set taken [dict create]
-foreach {inst x y group} $slots {
-    claim_slot $inst $x $y $flop_width
-}
-
-# Each lane gate sits in the free row nearest the middle of the slots that it
-# clocks, so that its branch starts among its registers. The ICGx4 footprint
-# is kept clear, since the tree stage sizes the gate up in place.
-set slot_group [dict create]
-set slot_rows [dict create]
-foreach {inst x y group} $slots {
-    dict set slot_group [$inst getName] [list $group $x $y]
-    dict set slot_rows $y 1
-}
-set gate_width [[[ord::get_db] findMaster ICGx4_ASAP7_75t_L] getWidth]
-set gate_slots {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    set other 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        if {[dict exists $slot_group $name] && [string match lane* [lindex [dict get $slot_group $name] 0]]} {
-            lassign [dict get $slot_group $name] group x y
-            lappend xs $x
-            lappend ys $y
-        } else {
-            incr other
-        }
-    }
-    if {![llength $xs]} {
-        continue
-    }
-    set x_mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set y_mean [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set best {}
-    foreach y [lsort -integer [dict keys $rows_by_y]] {
-        if {[dict exists $slot_rows $y] || $y < [tcl::mathfunc::min {*}$ys] || $y > [tcl::mathfunc::max {*}$ys]} {
-            continue
-        }
-        if {$best eq "" || abs($y - $y_mean) < abs($best - $y_mean)} {
-            set best $y
-        }
-    }
-    if {$best eq ""} {
-        fail "no free row among the slots of [$inst getName]"
-    }
-    set x [snap_down [expr {int($x_mean - $gate_width / 2)}] [$core xMin] $site_width]
-    lappend gate_slots $inst $x $best "lane.gate"
-}
-if {[llength $gate_slots] / 4 != $lanes / 2 * 3} {
-    fail "found [expr {[llength $gate_slots] / 4}] clock gates on the lane slots, expected [expr {$lanes / 2 * 3}]"
-}
-foreach {inst x y group} $gate_slots {
-    claim_slot $inst $x $y $gate_width
-}
-lappend slots {*}$gate_slots
-
 set table [open [file join $build_dir slots.tsv] w]
 puts $table "instance\tgroup\tx_um\ty_um\torient"
 foreach {inst x y group} $slots {
@@ -377,8 +313,7 @@ foreach {inst x y group} $slots {
 close $table
 
 set report [open [file join $report_dir slices.txt] w]
-puts $report "registers placed in slots: [expr {([llength $slots] - [llength $gate_slots]) / 4}]"
-puts $report "lane clock gates placed in slots: [expr {[llength $gate_slots] / 4}]"
+puts $report "registers placed in slots: [expr {[llength $slots] / 4}]"
 puts $report [format "lane columns %.3f um apart from x %.3f to %.3f um, bands of %d rows" \
     [expr {$lane_pitch / double($dbu)}] [expr {$lane_west / double($dbu)}] [expr {$lane_east / double($dbu)}] $band_rows]
 puts $report [format "node file columns %.3f um apart from x %.3f um, %d tiers of %d rows" \

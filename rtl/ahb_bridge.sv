@@ -33,8 +33,6 @@ module ahb_bridge (
     logic        acknowledge_synced;
     logic        active_synced;
     logic        ready_synced;
-    logic        address_clk;
-    logic        write_data_clk;
 
     logic        request_synced;
     logic        ready_q;
@@ -49,7 +47,6 @@ module ahb_bridge (
     logic        core_error_q;
     logic [31:0] core_read_data_q;
     logic        capture_clk;
-    logic        response_clk;
 
     // fabric side request
     always_ff @(posedge fab_clk) begin
@@ -63,30 +60,12 @@ module ahb_bridge (
     end
 
     // These have no reset, because the core side can still capture a request for a few cycles
-    // after a fabric reset has dropped it. Their gates are forced on by a fabric reset like every
-    // other, so the loads keep their hold and a reset leaves the values as they were.
-    clock_gate u_address_gate (
-        .clk         (fab_clk),
-        .enable      (address_load | fab_reset),
-        .test_enable (scan_en),
-        .gated_clk   (address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
+    // after a fabric reset has dropped it.
+    always_ff @(posedge fab_clk) begin
         if (address_load) begin
             fabric_write_q <= request_write;
             fabric_address_q <= request_address;
         end
-    end
-
-    clock_gate u_write_data_gate (
-        .clk         (fab_clk),
-        .enable      (request_start | fab_reset),
-        .test_enable (scan_en),
-        .gated_clk   (write_data_clk)
-    );
-
-    always_ff @(posedge write_data_clk) begin
         if (request_start) begin
             fabric_write_data_q <= request_write_data;
         end
@@ -181,16 +160,9 @@ module ahb_bridge (
     assign access_address = core_address_q;
     assign access_write_data = core_write_data_q;
 
-    // The load keeps its hold under the gate, because a core reset forces the gate on and must
-    // not change the response under an acknowledge that the fabric side is still sampling.
-    clock_gate u_response_gate (
-        .clk         (core_clk),
-        .enable      (access_done | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (response_clk)
-    );
-
-    always_ff @(posedge response_clk) begin
+    // Load these without a clock gate, because a gate forced on by a core reset would change
+    // them under an acknowledge that the fabric side is still sampling.
+    always_ff @(posedge core_clk) begin
         if (access_done) begin
             core_error_q <= access_error;
             core_read_data_q <= access_read_data;

@@ -61,11 +61,6 @@ module candidate_sorter (
 
     logic        transfer;
     logic        result_clk;
-    logic        group_step;
-    logic        group_clk;
-    logic        select_clk;
-    logic        winner_clk;
-    logic        available_clk;
     logic        winner_step;
     logic        header_step;
     logic [1:0]  round;
@@ -161,17 +156,7 @@ module candidate_sorter (
         end
     end
 
-    // group winners are read only in the winner steps, so they load in the step before each
-    assign group_step = busy_q & step_q[0] & (step_q < 4'd7);
-
-    clock_gate u_group_gate (
-        .clk         (clk),
-        .enable      (group_step | reset),
-        .test_enable (scan_en),
-        .gated_clk   (group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge clk) begin
         for (int group = 0; group < 4; group++) begin
             group_key_q[group] <= group_key[group];
             group_index_q[group] <= group_index[group];
@@ -179,41 +164,21 @@ module candidate_sorter (
     end
 
     // the winner is also kept one-hot, so the next round masks it without a decoder
-    clock_gate u_select_gate (
-        .clk         (clk),
-        .enable      (winner_step | transfer | reset),
-        .test_enable (scan_en),
-        .gated_clk   (select_clk)
-    );
-
-    always_ff @(posedge select_clk) begin
+    always_ff @(posedge clk) begin
         if (reset || transfer) begin
             winner_valid_q <= 1'b0;
             winner_select_q <= 16'd0;
-        end else begin
+        end else if (winner_step) begin
             winner_valid_q <= winner_key[8];
             winner_select_q <= 16'd0;
             winner_select_q[winner_index] <= winner_key[8];
         end
     end
 
-    // winner fields and read-back addresses
-    clock_gate u_winner_gate (
-        .clk         (clk),
-        .enable      (winner_step | reset),
-        .test_enable (scan_en),
-        .gated_clk   (winner_clk)
-    );
-
-    always_ff @(posedge winner_clk) begin
-        winner_index_q <= winner_index;
-        winner_score_q <= {~winner_key[7], winner_key[6:0]};
-        barrel_address_q <= {slot_barrel_q, winner_index[2:0]};
-        endcap_address_q <= {slot_endcap_q, winner_index[2:0]};
-        for (int candidate = 0; candidate < 3; candidate++) begin
-            if (winner_load[candidate]) begin
-                endcap_q[candidate] <= winner_index[3];
-            end
+    always_ff @(posedge clk) begin
+        if (winner_step) begin
+            winner_index_q <= winner_index;
+            winner_score_q <= {~winner_key[7], winner_key[6:0]};
         end
     end
 
@@ -236,17 +201,10 @@ module candidate_sorter (
         end
     end
 
-    clock_gate u_available_gate (
-        .clk         (clk),
-        .enable      (transfer | header_step | reset),
-        .test_enable (scan_en),
-        .gated_clk   (available_clk)
-    );
-
-    always_ff @(posedge available_clk) begin
+    always_ff @(posedge clk) begin
         if (transfer) begin
             available_q <= result_present;
-        end else begin
+        end else if (header_step) begin
             available_q <= available_q & ~winner_select_q;
         end
     end
@@ -260,6 +218,11 @@ module candidate_sorter (
             barrel_request_q <= winner_step & winner_key[8] & ~winner_index[3];
             endcap_request_q <= winner_step & winner_key[8] & winner_index[3];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        barrel_address_q <= {slot_barrel_q, winner_index[2:0]};
+        endcap_address_q <= {slot_endcap_q, winner_index[2:0]};
     end
 
     assign readback_barrel_request = barrel_request_q;
@@ -305,6 +268,14 @@ module candidate_sorter (
                 end else if (barrel_fill[candidate] || endcap_fill[candidate]) begin
                     pending_q[candidate] <= 1'b0;
                 end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int candidate = 0; candidate < 3; candidate++) begin
+            if (winner_load[candidate]) begin
+                endcap_q[candidate] <= winner_index[3];
             end
         end
     end

@@ -67,12 +67,6 @@ module config_regs (
     logic        control_write;
     logic [31:0] register_read_data;
     logic [31:0] status;
-    logic        shift_b_write;
-    logic        shift_b_clk;
-    logic        event_clk;
-    logic        unpaired_clk;
-    logic        stub_drop_clk;
-    logic        edge_drop_clk;
 
     assign busy = front_busy | compute_busy | sorter_busy;
     assign status = {24'd0, held, 3'd0, busy};
@@ -139,22 +133,15 @@ module config_regs (
         end
     end
 
-    // shifts per weight set, the four pt shifts behind one gate
-    assign shift_b_write = register_access & access_write & shift_register & index[0];
-
-    clock_gate u_shift_b_gate (
-        .clk         (clk),
-        .enable      (shift_b_write | reset),
-        .test_enable (scan_en),
-        .gated_clk   (shift_b_clk)
-    );
-
+    // shifts per weight set
     for (genvar set = 0; set < 4; set++) begin : g_set
         logic [31:0] shift_a_q;
         logic        shift_a_write;
+        logic        shift_b_write;
         logic        shift_clk;
 
         assign shift_a_write = register_access & access_write & shift_register & (shift_set == 2'(set)) & ~index[0];
+        assign shift_b_write = register_access & access_write & shift_register & (shift_set == 2'(set)) & index[0];
 
         clock_gate u_shift_gate (
             .clk         (clk),
@@ -167,10 +154,10 @@ module config_regs (
             shift_a_q <= reset ? 32'd0 : access_write_data;
         end
 
-        always_ff @(posedge shift_b_clk) begin
+        always_ff @(posedge clk) begin
             if (reset) begin
                 shift_b_q[set] <= 4'd0;
-            end else if (shift_set == 2'(set)) begin
+            end else if (shift_b_write) begin
                 shift_b_q[set] <= access_write_data[3:0];
             end
         end
@@ -180,57 +167,19 @@ module config_regs (
         assign shift_b[4 * set +: 4] = shift_b_q[set];
     end
 
-    // counters, each clocked only when it counts
-    clock_gate u_event_gate (
-        .clk         (clk),
-        .enable      (count_event | reset),
-        .test_enable (scan_en),
-        .gated_clk   (event_clk)
-    );
-
-    always_ff @(posedge event_clk) begin
-        event_count_q <= reset ? 16'd0 : event_count_q + 16'd1;
-    end
-
-    clock_gate u_unpaired_gate (
-        .clk         (clk),
-        .enable      ((|count_unpaired) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (unpaired_clk)
-    );
-
-    always_ff @(posedge unpaired_clk) begin
+    // counters
+    always_ff @(posedge clk) begin
         if (reset) begin
+            event_count_q <= 16'd0;
             unpaired_count_q <= 16'd0;
-        end else begin
-            unpaired_count_q <= unpaired_count_q + 16'(count_unpaired[0]) + 16'(count_unpaired[1]);
-        end
-    end
-
-    clock_gate u_stub_drop_gate (
-        .clk         (clk),
-        .enable      ((|count_stub_drop) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (stub_drop_clk)
-    );
-
-    always_ff @(posedge stub_drop_clk) begin
-        if (reset) begin
             stub_drop_count_q <= 16'd0;
+            edge_drop_count_q <= 16'd0;
         end else begin
+            event_count_q <= event_count_q + 16'(count_event);
+            unpaired_count_q <= unpaired_count_q + 16'(count_unpaired[0]) + 16'(count_unpaired[1]);
             stub_drop_count_q <= stub_drop_count_q + 16'(count_stub_drop[0]) + 16'(count_stub_drop[1]);
+            edge_drop_count_q <= edge_drop_count_q + 16'(count_edge_drop);
         end
-    end
-
-    clock_gate u_edge_drop_gate (
-        .clk         (clk),
-        .enable      (count_edge_drop | reset),
-        .test_enable (scan_en),
-        .gated_clk   (edge_drop_clk)
-    );
-
-    always_ff @(posedge edge_drop_clk) begin
-        edge_drop_count_q <= reset ? 16'd0 : edge_drop_count_q + 16'd1;
     end
 
     // memory requests, held until acknowledged

@@ -114,11 +114,6 @@ module edge_finder (
     logic             backward_drop;
     logic [7:0]       drop_backlog_q;
     logic [8:0]       drop_total;
-    logic             count_clk;
-    logic             address_clk;
-    logic             template_clk;
-    logic             test_clk;
-    logic             keep_clk;
     logic             clear;
 
     // pair walk
@@ -127,30 +122,24 @@ module edge_finder (
     assign active = walking_q | start;
     assign last_pair = first_q == 4'd14;
 
-    // the walk and the address stage step only while the walk is active
-    clock_gate u_address_gate (
-        .clk         (clk),
-        .enable      (active | reset),
-        .test_enable (scan_en),
-        .gated_clk   (address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
+    always_ff @(posedge clk) begin
         if (reset) begin
             walking_q <= 1'b0;
             first_q <= 4'd0;
             second_q <= 4'd1;
-        end else if (last_pair) begin
-            walking_q <= 1'b0;
-            first_q <= 4'd0;
-            second_q <= 4'd1;
-        end else begin
-            walking_q <= 1'b1;
-            if (second_q == 4'd15) begin
-                first_q <= first_q + 4'd1;
-                second_q <= first_q + 4'd2;
+        end else if (active) begin
+            if (last_pair) begin
+                walking_q <= 1'b0;
+                first_q <= 4'd0;
+                second_q <= 4'd1;
             end else begin
-                second_q <= second_q + 4'd1;
+                walking_q <= 1'b1;
+                if (second_q == 4'd15) begin
+                    first_q <= first_q + 4'd1;
+                    second_q <= first_q + 4'd2;
+                end else begin
+                    second_q <= second_q + 4'd1;
+                end
             end
         end
     end
@@ -286,38 +275,19 @@ module edge_finder (
         end
     end
 
-    // each stage takes its fields only from a valid pair, and is read only while valid
-    always_ff @(posedge address_clk) begin
+    always_ff @(posedge clk) begin
         address_last_q <= last_pair;
         address_first_q <= first_q;
         address_second_q <= second_q;
         address_macro_q <= walk_macro;
         address_same_q <= node_layer[first_q] == node_layer[second_q];
-    end
 
-    clock_gate u_template_gate (
-        .clk         (clk),
-        .enable      (address_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (template_clk)
-    );
-
-    always_ff @(posedge template_clk) begin
         template_last_q <= address_last_q;
         template_first_q <= address_first_q;
         template_second_q <= address_second_q;
         template_macro_q <= address_macro_q;
         template_same_q <= address_same_q;
-    end
 
-    clock_gate u_test_gate (
-        .clk         (clk),
-        .enable      (template_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (test_clk)
-    );
-
-    always_ff @(posedge test_clk) begin
         test_last_q <= template_last_q;
         test_first_q <= template_first_q;
         test_second_q <= template_second_q;
@@ -328,16 +298,7 @@ module edge_finder (
         dphi_backward_q <= {1'b0, node_phi[template_first_q]} - {1'b0, node_phi[template_second_q]};
         deta_forward_q <= {1'b0, node_eta[template_second_q]} - {1'b0, node_eta[template_first_q]};
         deta_backward_q <= {1'b0, node_eta[template_first_q]} - {1'b0, node_eta[template_second_q]};
-    end
 
-    clock_gate u_keep_gate (
-        .clk         (clk),
-        .enable      (test_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (keep_clk)
-    );
-
-    always_ff @(posedge keep_clk) begin
         keep_last_q <= test_last_q;
         keep_first_q <= test_first_q;
         keep_second_q <= test_second_q;
@@ -373,15 +334,7 @@ module edge_finder (
     assign forward_drop = keep_valid_q & forward_edge_q & ~forward_keep;
     assign backward_drop = keep_valid_q & backward_edge_q & ~backward_keep;
 
-    // enabled on every found edge, so the edge cap's adder stays out of the enable
-    clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (start | (drop_backlog_q != 8'd0) | (keep_valid_q & (forward_edge_q | backward_edge_q)) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (count_clk)
-    );
-
-    always_ff @(posedge count_clk) begin
+    always_ff @(posedge clk) begin
         if (reset || start) begin
             edge_count_q <= 7'd0;
         end else begin
@@ -393,13 +346,13 @@ module edge_finder (
     assign drop_total = 9'(drop_backlog_q) + 9'(forward_drop) + 9'(backward_drop);
     assign count_edge_drop = drop_total != 9'd0;
 
-    always_ff @(posedge count_clk) begin
+    always_ff @(posedge clk) begin
         if (reset) begin
             drop_backlog_q <= 8'd0;
         end else if (drop_total > 9'd255) begin
             drop_backlog_q <= 8'd255;
-        end else begin
-            drop_backlog_q <= 8'(drop_total - 9'(count_edge_drop));
+        end else if (count_edge_drop) begin
+            drop_backlog_q <= 8'(drop_total - 9'd1);
         end
     end
 

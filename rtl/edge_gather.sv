@@ -21,12 +21,6 @@ module edge_gather (
 
     logic [255:0] adjacency_q;
     logic         adjacency_clock;
-    logic         analysis_clock;
-    logic         order_clock;
-    logic         walk_clock;
-    logic         token_clock;
-    logic         message_clock;
-    logic         sum_clock;
     logic [63:0]  destination_cycles;
     logic [23:0]  group_total;
     logic [15:0]  needed;
@@ -141,15 +135,7 @@ module edge_gather (
         end
     end
 
-    // the analysis follows a new adjacency by one cycle and the order by two
-    clock_gate u_analysis_gate (
-        .clk         (clk),
-        .enable      (analysis_q[0] | reset),
-        .test_enable (scan_en),
-        .gated_clk   (analysis_clock)
-    );
-
-    always_ff @(posedge analysis_clock) begin
+    always_ff @(posedge clk) begin
         group_cycles_q <= group_total;
         needed_q <= needed;
     end
@@ -179,14 +165,7 @@ module edge_gather (
                                       : 2'd3;
     end
 
-    clock_gate u_order_gate (
-        .clk         (clk),
-        .enable      (analysis_q[1] | reset),
-        .test_enable (scan_en),
-        .gated_clk   (order_clock)
-    );
-
-    always_ff @(posedge order_clock) begin
+    always_ff @(posedge clk) begin
         order_q <= order_next;
     end
 
@@ -247,15 +226,7 @@ module edge_gather (
         end
     end
 
-    // the walk moves only while a gather runs
-    clock_gate u_walk_gate (
-        .clk         (clk),
-        .enable      (running_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (walk_clock)
-    );
-
-    always_ff @(posedge walk_clock) begin
+    always_ff @(posedge clk) begin
         if (start) begin
             group_q <= next_group;
             destination_q <= 2'd0;
@@ -290,14 +261,7 @@ module edge_gather (
         end
     end
 
-    clock_gate u_token_gate (
-        .clk         (clk),
-        .enable      (active_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (token_clock)
-    );
-
-    always_ff @(posedge token_clock) begin
+    always_ff @(posedge clk) begin
         token_first_q <= first_q;
         token_last_q <= destination_end;
         token_node_q <= {group_q, destination_q};
@@ -324,22 +288,7 @@ module edge_gather (
         end
     end
 
-    // messages are taken only for a valid token, and sums only for valid messages
-    clock_gate u_message_gate (
-        .clk         (clk),
-        .enable      (token_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (message_clock)
-    );
-
-    clock_gate u_sum_gate (
-        .clk         (clk),
-        .enable      (message_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clock)
-    );
-
-    always_ff @(posedge message_clock) begin
+    always_ff @(posedge clk) begin
         message_node_q <= token_node_q;
     end
 
@@ -360,7 +309,7 @@ module edge_gather (
                         ? {source1_row[8 * f + 7], source1_row[8 * f +: 8]} - {destination_row[8 * f + 7], destination_row[8 * f +: 8]}
                         : 9'd0;
 
-        always_ff @(posedge message_clock) begin
+        always_ff @(posedge clk) begin
             message0_q[9 * f +: 9] <= message0;
             message1_q[9 * f +: 9] <= message1;
             message_pair_q[10 * f +: 10] <= {message0[8], message0} + {message1[8], message1};
@@ -374,7 +323,7 @@ module edge_gather (
         assign upper = message1_q[9 * f + 8] ? 12'h7ff + {{3{message1_q[9 * f + 8]}}, message1_q[9 * f +: 9]} : 12'h7ff;
         assign lower = message1_q[9 * f + 8] ? 12'h800 : 12'h800 + {3'd0, message1_q[9 * f +: 9]};
 
-        always_ff @(posedge sum_clock) begin
+        always_ff @(posedge clk) begin
             if (first_top == 2'b01) begin
                 sum_q[12 * f +: 12] <= upper;
             end else if (first_top == 2'b10) begin
@@ -393,7 +342,7 @@ module edge_gather (
         end
     end
 
-    always_ff @(posedge sum_clock) begin
+    always_ff @(posedge clk) begin
         write_node_q <= message_node_q;
     end
 

@@ -127,7 +127,6 @@ module gnf_engine (
     logic [31:0]         readback_endcap_data;
 
     logic                node_load;
-    logic                read_valid;
     logic                read_head;
     logic [1:0]          read_group;
     logic [4:0]          read_step;
@@ -412,7 +411,6 @@ module gnf_engine (
         .result_slot_barrel (result_slot_barrel),
         .result_slot_endcap (result_slot_endcap),
         .node_load          (node_load),
-        .read_valid         (read_valid),
         .read_head          (read_head),
         .read_group         (read_group),
         .read_step          (read_step),
@@ -445,7 +443,6 @@ module gnf_engine (
         .scan_en        (scan_en),
         .load           (node_load),
         .event_features (event_features),
-        .read_valid     (read_valid),
         .read_head      (read_head),
         .read_group     (read_group),
         .read_step      (read_step),

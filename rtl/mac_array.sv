@@ -27,8 +27,6 @@ module mac_array #(
     localparam int CLUSTER_PAIRS = LANES / 4;
 
     logic [1:0]   valid_q;
-    logic [1:0]   product_valid_q;
-    logic [1:0]   accumulate_valid_q;
     logic [1:0]   first_q;
     logic [1:0]   last_q;
     logic [5:0]   select_q;
@@ -38,10 +36,6 @@ module mac_array #(
     logic [7:0]   relu_q;
     logic [7:0]   head_q;
     logic [1:0]   result_clock;
-    logic [1:0]   settings_clock;
-    logic [15:0]  operand_clock;
-    logic [15:0]  product_clock;
-    logic [15:0]  accumulator_clock;
     logic [511:0] weight_word;
 
     assign weight_word = {weight_south, weight_north};
@@ -52,35 +46,22 @@ module mac_array #(
         always_ff @(posedge clk) begin
             if (reset) begin
                 valid_q[c] <= 1'b0;
-                product_valid_q[c] <= 1'b0;
-                accumulate_valid_q[c] <= 1'b0;
                 first_q[c] <= 1'b0;
                 done_q[3 * c +: 3] <= 3'd0;
             end else begin
                 valid_q[c] <= step_valid;
-                product_valid_q[c] <= valid_q[c];
-                accumulate_valid_q[c] <= product_valid_q[c];
                 first_q[c] <= step_valid & step_first;
                 done_q[3 * c +: 3] <= {done_q[3 * c +: 2], valid_q[c] & last_q[c]};
             end
         end
 
-        // The settings advance while any step of the cluster is in flight, so
-        // the last four shifts before a result is taken are those of its pass.
-        clock_gate u_settings_gate (
-            .clk         (clk),
-            .enable      (step_valid | valid_q[c] | product_valid_q[c] | accumulate_valid_q[c] | reset),
-            .test_enable (scan_en),
-            .gated_clk   (settings_clock[c])
-        );
-
-        always_ff @(posedge settings_clock[c]) begin
+        always_ff @(posedge clk) begin
             select_q[3 * c +: 3] <= step_select;
             last_q[c] <= step_last;
         end
 
         // requantization settings follow the steps to the accumulator, four stages
-        always_ff @(posedge settings_clock[c]) begin
+        always_ff @(posedge clk) begin
             shift_q[16 * c +: 16] <= {shift_q[16 * c +: 12], step_shift};
             pt_shift_q[16 * c +: 16] <= {pt_shift_q[16 * c +: 12], step_pt_shift};
             relu_q[4 * c +: 4] <= {relu_q[4 * c +: 3], step_relu};
@@ -96,32 +77,6 @@ module mac_array #(
 
     end
 
-    // lane pipeline clocks, one gate per lane pair and stage
-    for (genvar p = 0; p < LANES / 2; p++) begin : g_pair
-        localparam int CLUSTER = p / CLUSTER_PAIRS;
-
-        clock_gate u_operand_gate (
-            .clk         (clk),
-            .enable      (valid_q[CLUSTER] | reset),
-            .test_enable (scan_en),
-            .gated_clk   (operand_clock[p])
-        );
-
-        clock_gate u_product_gate (
-            .clk         (clk),
-            .enable      (product_valid_q[CLUSTER] | reset),
-            .test_enable (scan_en),
-            .gated_clk   (product_clock[p])
-        );
-
-        clock_gate u_accumulator_gate (
-            .clk         (clk),
-            .enable      (accumulate_valid_q[CLUSTER] | reset),
-            .test_enable (scan_en),
-            .gated_clk   (accumulator_clock[p])
-        );
-    end
-
     for (genvar j = 0; j < LANES; j++) begin : g_lane
         localparam int CLUSTER = j / CLUSTER_LANES;
         localparam int INDEX = j % CLUSTER_LANES;
@@ -135,14 +90,13 @@ module mac_array #(
         logic [WIDTH-1:0] result_q;
 
         mac_lane u_lane (
-            .operand_clock     (operand_clock[PAIR]),
-            .product_clock     (product_clock[PAIR]),
-            .accumulator_clock (accumulator_clock[PAIR]),
-            .step_first        (first_q[CLUSTER]),
-            .weight_select     (select_q[3 * CLUSTER +: 3]),
-            .operand           (operand[8 * PAIR +: 8]),
-            .weight_row        (weight_word[256 * CLUSTER + 64 * ROW +: 64]),
-            .accumulator       (accumulator)
+            .clk           (clk),
+            .step_valid    (valid_q[CLUSTER]),
+            .step_first    (first_q[CLUSTER]),
+            .weight_select (select_q[3 * CLUSTER +: 3]),
+            .operand       (operand[8 * PAIR +: 8]),
+            .weight_row    (weight_word[256 * CLUSTER + 64 * ROW +: 64]),
+            .accumulator   (accumulator)
         );
 
         // odd lanes carry pt in the head output pass

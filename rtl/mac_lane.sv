@@ -1,7 +1,6 @@
 module mac_lane (
-    input  logic              operand_clock,
-    input  logic              product_clock,
-    input  logic              accumulator_clock,
+    input  logic              clk,
+    input  logic              step_valid,
     input  logic              step_first,
     input  logic [2:0]        weight_select,
     input  logic signed [7:0] operand,
@@ -16,24 +15,22 @@ module mac_lane (
     logic               clear_q;
     logic signed [23:0] accumulator_q;
 
-    // Each stage has its own gated clock, which runs only in the cycles that
-    // carry a step through that stage, so an idle lane holds every register.
-
     // operand and weight byte
-    always_ff @(posedge operand_clock) begin
-        operand_q <= operand;
+    // an idle lane multiplies by zero, so its accumulator holds still between passes
+    always_ff @(posedge clk) begin
+        operand_q <= step_valid ? operand : 8'sd0;
         weight_q <= weight_row[8 * weight_select +: 8];
-        start_q <= step_first;
+        start_q <= step_valid & step_first;
     end
 
     // product
-    always_ff @(posedge product_clock) begin
+    always_ff @(posedge clk) begin
         product_q <= operand_q * weight_q;
         clear_q <= start_q;
     end
 
     // accumulate, cleared by the first product of a pass
-    always_ff @(posedge accumulator_clock) begin
+    always_ff @(posedge clk) begin
         if (clear_q) begin
             accumulator_q <= {{8{product_q[15]}}, product_q};
         end else begin

@@ -61,7 +61,6 @@ module node_builder (
     logic [1:0]       write_valid;
     logic [1:0][2:0]  write_index;
     logic [1:0]       clear;
-    logic [1:0]       present_clock;
     logic [1:0][11:0] phi;
     logic [1:0][9:0]  eta;
     logic             free;
@@ -71,13 +70,11 @@ module node_builder (
     logic [15:0]      present;
 
     logic             event_complete;
-    logic             number_clk;
 
     // pairing
     pairing_unit u_pairing (
         .clk            (clk),
         .reset          (reset),
-        .scan_en        (scan_en),
         .last_arrival   (last_arrival),
         .event_abort    (event_abort),
         .verdict_pop    (queue_pop & queue_last),
@@ -112,10 +109,6 @@ module node_builder (
         logic [4:0]  chamber;
         logic [7:0]  local_phi_coarse;
         logic [6:0]  local_eta;
-        logic        position_clk;
-        logic        address_clk;
-        logic        word_clk;
-        logic        present_clk;
 
         // a read-back holds back a stub write, and a last waits for its verdict
         assign queue_pop[stream] = queue_valid[stream]
@@ -127,14 +120,7 @@ module node_builder (
         assign pop_dropped = queue_pop[stream] & (queue_abort[stream] | (queue_last[stream] & ~verdict_paired[stream]));
 
         // stream event position
-        clock_gate u_position_gate (
-            .clk         (clk),
-            .enable      (queue_pop[stream] | free | reset),
-            .test_enable (scan_en),
-            .gated_clk   (position_clk)
-        );
-
-        always_ff @(posedge position_clk) begin
+        always_ff @(posedge clk) begin
             if (reset) begin
                 index_q <= 3'd0;
                 slot_q <= 5'd0;
@@ -171,29 +157,9 @@ module node_builder (
             end
         end
 
-        // the macro reads its address only with its chip enable, loaded at the same edge
-        clock_gate u_address_gate (
-            .clk         (clk),
-            .enable      (readback_request[stream] | pop_stub | reset),
-            .test_enable (scan_en),
-            .gated_clk   (address_clk)
-        );
-
-        always_ff @(posedge address_clk) begin
+        always_ff @(posedge clk) begin
             buffer_address_q <= readback_request[stream] ? readback_address[stream] : {slot_q, index_q};
-        end
-
-        // the stub word and its index are read only in the cycle after a stub pop
-        clock_gate u_word_gate (
-            .clk         (clk),
-            .enable      (pop_stub | reset),
-            .test_enable (scan_en),
-            .gated_clk   (word_clk)
-        );
-
-        always_ff @(posedge word_clk) begin
             buffer_write_data_q <= queue_word[stream];
-            write_index_q <= index_q;
         end
 
         // node write stage
@@ -205,6 +171,10 @@ module node_builder (
                 write_valid_q <= pop_stub;
                 clear_q <= pop_dropped;
             end
+        end
+
+        always_ff @(posedge clk) begin
+            write_index_q <= index_q;
         end
 
         // sector coordinates
@@ -221,15 +191,6 @@ module node_builder (
             assign eta[stream] = 10'd1000 - 10'({local_eta, 2'b00}) - 10'({station, 4'b0000});
         end
 
-        // presence flags of the stream's eight nodes
-        clock_gate u_present_gate (
-            .clk         (clk),
-            .enable      (write_valid_q | clear_q | free | reset),
-            .test_enable (scan_en),
-            .gated_clk   (present_clk)
-        );
-
-        assign present_clock[stream] = present_clk;
         assign complete[stream] = complete_q;
         assign slot[stream] = slot_q;
         assign buffer_ce[stream] = buffer_ce_q;
@@ -302,7 +263,7 @@ module node_builder (
         end
 
         // a drop of the same stream event in this cycle wins over its last stub
-        always_ff @(posedge present_clock[STREAM]) begin
+        always_ff @(posedge clk) begin
             if (reset || free || clear[STREAM]) begin
                 present_q <= 1'b0;
             end else if (node_write) begin
@@ -342,15 +303,12 @@ module node_builder (
         end
     end
 
-    clock_gate u_number_gate (
-        .clk         (clk),
-        .enable      (free | reset),
-        .test_enable (scan_en),
-        .gated_clk   (number_clk)
-    );
-
-    always_ff @(posedge number_clk) begin
-        event_number_q <= reset ? 8'd0 : event_number_q + 8'd1;
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            event_number_q <= 8'd0;
+        end else if (free) begin
+            event_number_q <= event_number_q + 8'd1;
+        end
     end
 
     assign event_valid = event_complete & ~sent_q;

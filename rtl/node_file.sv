@@ -6,7 +6,6 @@ module node_file (
     input  logic          load,
     input  logic [1023:0] event_features,
 
-    input  logic          read_valid,
     input  logic          read_head,
     input  logic [1:0]    read_group,
     input  logic [4:0]    read_step,
@@ -34,10 +33,6 @@ module node_file (
     logic [1:0]    group_q;
     logic [4:0]    step_q;
     logic [3:0]    shift_q;
-    logic          slot_valid_q;
-    logic          operand_valid_q;
-    logic          slot_clock;
-    logic          operand_clock;
     logic [47:0]   slot_raw_q;
     logic          quantize_q;
     logic          head_operand_q;
@@ -122,32 +117,6 @@ module node_file (
         shift_q <= sum_shift;
     end
 
-    // The raw slot value and the operand each take their own step, so each
-    // has the valid of its own stage as its enable.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            slot_valid_q <= 1'b0;
-            operand_valid_q <= 1'b0;
-        end else begin
-            slot_valid_q <= read_valid;
-            operand_valid_q <= slot_valid_q;
-        end
-    end
-
-    clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (slot_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clock)
-    );
-
-    clock_gate u_operand_gate (
-        .clk         (clk),
-        .enable      (operand_valid_q | reset),
-        .test_enable (scan_en),
-        .gated_clk   (operand_clock)
-    );
-
     // inputs 0 to 7 are h, 8 to 15 the quantized sums, 16 the bias constant
     for (genvar t = 0; t < 4; t++) begin : g_slot
         logic [63:0] h_row;
@@ -166,7 +135,7 @@ module node_file (
         assign feature = h_row[8 * step_q[2:0] +: 8];
         assign sum = s_row[12 * step_q[2:0] +: 12];
 
-        always_ff @(posedge slot_clock) begin
+        always_ff @(posedge clk) begin
             if (step_q[4]) begin
                 slot_raw_q[12 * t +: 12] <= 12'd64;
             end else if (step_q[3]) begin
@@ -209,7 +178,7 @@ module node_file (
     for (genvar pair = 0; pair < 16; pair++) begin : g_operand
         localparam int SLOT = (pair % 8) / 2;
 
-        always_ff @(posedge operand_clock) begin
+        always_ff @(posedge clk) begin
             if (head_operand_q) begin
                 operand_q[8 * pair +: 8] <= head_raw_q[8 * pair +: 8];
             end else if (quantize_q) begin

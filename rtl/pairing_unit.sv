@@ -1,7 +1,6 @@
 module pairing_unit (
     input  logic       clk,
     input  logic       reset,
-    input  logic       scan_en,
 
     input  logic [1:0] last_arrival,
     input  logic [1:0] event_abort,
@@ -39,8 +38,6 @@ module pairing_unit (
         logic [DEPTH-1:0] verdicts;
         logic [3:0]       count;
         logic [2:0]       unpaired_total;
-        logic             waiting_clk;
-        logic             verdict_clk;
 
         // a waiting last pairs before a new last on its own stream can replace it
         assign old_paired = pending_q & last_arrival[OTHER];
@@ -50,15 +47,7 @@ module pairing_unit (
         assign expired = pending_q & ~last_arrival[stream] & ~last_arrival[OTHER] & (age_q == 7'(WINDOW));
         assign dropped = displaced | expired;
 
-        // a waiting last changes only on a last of its own stream or while it waits
-        clock_gate u_waiting_gate (
-            .clk         (clk),
-            .enable      (last_arrival[stream] | pending_q | reset),
-            .test_enable (scan_en),
-            .gated_clk   (waiting_clk)
-        );
-
-        always_ff @(posedge waiting_clk) begin
+        always_ff @(posedge clk) begin
             if (reset) begin
                 pending_q <= 1'b0;
                 age_q <= 7'd0;
@@ -88,20 +77,15 @@ module pairing_unit (
             end
         end
 
-        // every push comes from a last of this stream or from its waiting last
-        clock_gate u_verdict_gate (
-            .clk         (clk),
-            .enable      (verdict_pop[stream] | last_arrival[stream] | pending_q | reset),
-            .test_enable (scan_en),
-            .gated_clk   (verdict_clk)
-        );
-
-        always_ff @(posedge verdict_clk) begin
+        always_ff @(posedge clk) begin
             if (reset) begin
                 verdict_count_q <= 4'd0;
             end else begin
                 verdict_count_q <= count;
             end
+        end
+
+        always_ff @(posedge clk) begin
             verdict_q <= verdicts;
         end
 

@@ -27,7 +27,6 @@ module sequencer (
     output logic [4:0]    result_slot_endcap,
 
     output logic          node_load,
-    output logic          read_valid,
     output logic          read_head,
     output logic [1:0]    read_group,
     output logic [4:0]    read_step,
@@ -270,42 +269,14 @@ module sequencer (
     end
 
     always_ff @(posedge clk) begin
+        stage_last_q <= {stage_last_q[7:1], token_last};
+        stage_kind_q[1] <= token_kind_q;
+        stage_group_q[1] <= token_group_q;
         stage_step_q[1] <= token_step_q;
         for (int stage = 2; stage <= 8; stage++) begin
+            stage_kind_q[stage] <= stage_kind_q[stage - 1];
+            stage_group_q[stage] <= stage_group_q[stage - 1];
             stage_step_q[stage] <= stage_step_q[stage - 1];
-        end
-    end
-
-    // each stage takes its pass fields only from a valid step, and is read only while valid
-    for (genvar stage = 1; stage <= 8; stage++) begin : g_stage
-        logic capture;
-        logic stage_clock;
-
-        if (stage == 1) begin : g_first
-            assign capture = token_valid_q;
-        end else begin : g_next
-            assign capture = stage_valid_q[stage - 1];
-        end
-
-        clock_gate u_stage_gate (
-            .clk         (clk),
-            .enable      (capture | reset),
-            .test_enable (scan_en),
-            .gated_clk   (stage_clock)
-        );
-
-        if (stage == 1) begin : g_first_fields
-            always_ff @(posedge stage_clock) begin
-                stage_last_q[1] <= token_last;
-                stage_kind_q[1] <= token_kind_q;
-                stage_group_q[1] <= token_group_q;
-            end
-        end else begin : g_next_fields
-            always_ff @(posedge stage_clock) begin
-                stage_last_q[stage] <= stage_last_q[stage - 1];
-                stage_kind_q[stage] <= stage_kind_q[stage - 1];
-                stage_group_q[stage] <= stage_group_q[stage - 1];
-            end
         end
     end
 
@@ -322,7 +293,6 @@ module sequencer (
     assign fetch_head = token_kind_q == HEAD;
 
     // stage 1: operand select in the node file
-    assign read_valid = stage_valid_q[1];
     assign read_head = stage_valid_q[1] && stage_kind_q[1] == HEAD;
     assign read_group = stage_group_q[1];
     assign read_step = stage_step_q[1];

@@ -27,9 +27,6 @@ module stub_input (
     logic        last_q;
     logic [31:0] data_q;
     logic        enable_q;
-    logic        port_clk;
-    logic        write_select_clk;
-    logic        next_select_clk;
 
     logic        drop_q;
     logic        open_q;
@@ -73,16 +70,7 @@ module stub_input (
         end
     end
 
-    // Last and data are read only behind valid_q, so they load with the port's valid. Its
-    // input delay leaves more than half the cycle for the gate.
-    clock_gate u_port_gate (
-        .clk         (clk),
-        .enable      (stub_valid | reset),
-        .test_enable (scan_en),
-        .gated_clk   (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
+    always_ff @(posedge clk) begin
         last_q <= stub_last;
         data_q <= stub_data;
     end
@@ -142,38 +130,16 @@ module stub_input (
     always_ff @(posedge clk) begin
         if (reset) begin
             used_q <= 4'd0;
-        end else begin
-            used_q <= used_q + 4'(write_weight & {2{write}}) - 4'(pop_weight);
-        end
-    end
-
-    clock_gate u_write_select_gate (
-        .clk         (clk),
-        .enable      (write | reset),
-        .test_enable (scan_en),
-        .gated_clk   (write_select_clk)
-    );
-
-    always_ff @(posedge write_select_clk) begin
-        if (reset) begin
             write_select_q <= DEPTH'(1);
-        end else begin
-            write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
-        end
-    end
-
-    clock_gate u_next_select_gate (
-        .clk         (clk),
-        .enable      (queue_pop | reset),
-        .test_enable (scan_en),
-        .gated_clk   (next_select_clk)
-    );
-
-    always_ff @(posedge next_select_clk) begin
-        if (reset) begin
             next_select_q <= DEPTH'(2);
         end else begin
-            next_select_q <= {next_select_q[DEPTH-2:0], next_select_q[DEPTH-1]};
+            used_q <= used_q + 4'(write_weight & {2{write}}) - 4'(pop_weight);
+            if (write) begin
+                write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
+            end
+            if (queue_pop) begin
+                next_select_q <= {next_select_q[DEPTH-2:0], next_select_q[DEPTH-1]};
+            end
         end
     end
 

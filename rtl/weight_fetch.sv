@@ -48,8 +48,6 @@ module weight_fetch (
     logic [1:0]    macro_clock;
     logic [1:0]    cluster_clock;
     logic          write_clock;
-    logic          address_clock;
-    logic          read_data_clock;
 
     assign access_macro = weight_address[9];
     assign access_word = weight_address[8:3];
@@ -122,14 +120,7 @@ module weight_fetch (
         end
     end
 
-    clock_gate u_address_gate (
-        .clk         (clk),
-        .enable      (fetch | access_issue | reset),
-        .test_enable (scan_en),
-        .gated_clk   (address_clock)
-    );
-
-    always_ff @(posedge address_clock) begin
+    always_ff @(posedge clk) begin
         if (fetch) begin
             address_q[0] <= fetch_address;
             address_q[1] <= fetch_address;
@@ -230,16 +221,7 @@ module weight_fetch (
         write_word_q <= merged_word;
     end
 
-    clock_gate u_read_data_gate (
-        .clk         (clk),
-        .enable      ((state_q == MERGE && !weight_write) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (read_data_clock)
-    );
-
-    // The load keeps its hold, because a write's response carries these bits too and a gate
-    // forced on by a reset would change them.
-    always_ff @(posedge read_data_clock) begin
+    always_ff @(posedge clk) begin
         if (state_q == MERGE && !weight_write) begin
             read_data_q <= macro_word[access_macro][32 * access_part +: 32];
         end

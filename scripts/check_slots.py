@@ -14,7 +14,6 @@ COLUMNS = ["instance", "group", "x_um", "y_um", "orient"]
 LANE_BITS = 32 * (8 + 8 + 16 + 24)
 NODE_BITS = 16 * 8 * (8 + 8 + 12)
 SELECT_BITS = 8
-LANE_GATES = 16 * 3
 WORST_SHOWN = 10
 
 
@@ -52,10 +51,9 @@ for path in (database_path, table_path):
         fail(f"{path} is missing")
 
 slots = read_slots(table_path)
-if len(slots) != LANE_BITS + NODE_BITS + SELECT_BITS + LANE_GATES:
-    fail(f"{table_path} has {len(slots)} slots, the slice plan {LANE_BITS + NODE_BITS + SELECT_BITS + LANE_GATES} "
-         f"({LANE_BITS} lane, {NODE_BITS} node file and {SELECT_BITS} gather select register bits, "
-         f"{LANE_GATES} lane clock gates)")
+if len(slots) != LANE_BITS + NODE_BITS + SELECT_BITS:
+    fail(f"{table_path} has {len(slots)} slots, the slice plan {LANE_BITS + NODE_BITS + SELECT_BITS} "
+         f"({LANE_BITS} lane, {NODE_BITS} node file and {SELECT_BITS} gather select register bits)")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database_path)
