@@ -4,7 +4,7 @@ from .engine import PAIRING_WINDOW, RESET_CLEARANCE, RESET_MINIMUM, SLOT_CYCLES
 from .memory import (CONTROL_ADDRESS, control_value, shift_a_address, shift_b_address,
                      shift_registers, weight_set_writes)
 from .network import BARREL, ENDCAP
-from .stimulus import (Case, barrel_stub, endcap_stub, random_stub, random_tracks,
+from .stimulus import (Case, barrel_stub, endcap_stub, null_word, random_stub, random_tracks,
                        random_weights, sink_templates, track_stubs, track_templates)
 
 FIRST_LAST = 200
@@ -410,6 +410,58 @@ def pairing_idle_after_reset():
     return case
 
 
+def pairing_early_next():
+    case = new_case("pairing_early_next", 505, link_rules=True)
+    rng = case.rng
+    sent = [0, 0]
+
+    def close(stream, last_cycle, stub_last, tracks, count):
+        # ends the stream's event with a null word or a stub word with last; stubs sent right
+        # after the stream's previous last belong to this event
+        assert not (stub_last and sent[stream] >= 8)
+        if sent[stream]:
+            word = track_stubs(rng, stream, 1, tracks)[0] if stub_last else null_word(rng)
+            case.send(stream, last_cycle, word, last=True)
+        else:
+            place(case, stream, last_cycle, track_stubs(rng, stream, count, tracks), 200,
+                  null_last=not stub_last)
+        sent[stream] = 0
+
+    def crossing(k, early, skew, stub_last, next_count):
+        # the early stream's last waits skew cycles for the other's, while the early stream's
+        # next event sends next_count kept stubs in the cycles right after it
+        tracks = random_tracks(rng, 2)
+        close(early, slot(k, -skew), stub_last, tracks, rng.randint(3, 7))
+        close(1 - early, slot(k), sent[1 - early] < 8 and rng.random() < 0.5, tracks,
+              rng.randint(3, 8))
+        words = track_stubs(rng, early, next_count, random_tracks(rng, 2))
+        for offset, word in enumerate(words):
+            case.send(early, slot(k, -skew) + 1 + offset, word)
+        sent[early] = next_count
+
+    # each kind alone: barrel or endcap early, waiting on a null word or a stub word with last,
+    # then a crossing that closes the early stream's next event
+    k = 0
+    for early, skew, stub_last in ((BARREL, 64, False), (BARREL, 40, True), (ENDCAP, 64, False),
+                                   (ENDCAP, 30, True)):
+        crossing(k, early, skew, stub_last, 8)
+        crossing(k + 1, early, rng.randint(0, 20), False, 0)
+        k += 2
+
+    # a run at the 350-cycle spacing, barrel early and then endcap early, the waiting last
+    # alternating between a null word and a stub word (seven stubs sent after the previous
+    # last then, so the stub word with last is the eighth)
+    for step in range(6):
+        early = BARREL if step < 3 else ENDCAP
+        next_same = step not in (2, 5)
+        next_count = 7 if next_same and step % 2 == 0 else 8
+        crossing(k, early, rng.randint(20, 64), step % 2 == 1, next_count)
+        k += 1
+    crossing(k, ENDCAP, 30, False, 0)
+
+    case.expect = dict(events=k + 1, unpaired=0, stubs=0)
+    return case
+
 # weight set switch
 
 def ahb_set_switch():
@@ -493,4 +545,4 @@ def resets_core():
 
 CASES = (workload, latency_worst, latency_one_group, latency_spacing, latency_late3, random_a,
          random_b, saturation, pairing_missing_last, pairing_skew, pairing_reset_neighbour,
-         pairing_idle_after_reset, ahb_set_switch, resets_core)
+         pairing_idle_after_reset, pairing_early_next, ahb_set_switch, resets_core)

@@ -2899,7 +2899,8 @@ module gnf_engine_tb;
         test_gather_order();
       end
       "pairing": begin
-        play_cases('{"pairing_missing_last", "pairing_skew", "pairing_reset_neighbour", "pairing_idle_after_reset"});
+        play_cases('{"pairing_missing_last", "pairing_skew", "pairing_reset_neighbour", "pairing_idle_after_reset",
+                    "pairing_early_next"});
         test_streams();
       end
       "ahb": test_ahb();
