@@ -62,8 +62,8 @@ puts "clock gates sized to ICGx4: $gate_count"
 
 # The builder builds with the default wire rule, because its own
 # double-spaced rule stops repair_timing (ODB-0445) and global route
-# (GRT-0183) on this platform. The rule of this flow goes on the finished
-# tree at the end of the stage.
+# (GRT-0183) on this platform. Every tree net keeps the default rule to the
+# end of the stage.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \

@@ -45,6 +45,7 @@ module node_builder (
 
     logic [1:0]       verdict_valid;
     logic [1:0]       verdict_paired;
+    logic [1:0]       verdict_pop;
     logic             pairing_busy;
 
     logic [1:0]       readback_request;
@@ -77,7 +78,7 @@ module node_builder (
         .reset          (reset),
         .last_arrival   (last_arrival),
         .event_abort    (event_abort),
-        .verdict_pop    (queue_pop & queue_last),
+        .verdict_pop    (verdict_pop),
         .verdict_valid  (verdict_valid),
         .verdict_paired (verdict_paired),
         .count_unpaired (count_unpaired),
@@ -91,8 +92,11 @@ module node_builder (
 
     for (genvar stream = 0; stream < 2; stream++) begin : g_stream
         logic        pop_stub;
+        logic        take_last;
+        logic        decide;
         logic        pop_paired;
         logic        pop_dropped;
+        logic        waiting_q;
         logic [2:0]  index_q;
         logic [4:0]  slot_q;
         logic        complete_q;
@@ -110,14 +114,29 @@ module node_builder (
         logic [7:0]  local_phi_coarse;
         logic [6:0]  local_eta;
 
-        // a read-back holds back a stub write, and a last waits for its verdict
+        // A read-back holds back a stub write. A last leaves the queue at once
+        // and waits for its verdict in waiting_q, so the queue keeps its room
+        // for the next event; nothing more leaves the queue until the verdict.
         assign queue_pop[stream] = queue_valid[stream]
                                  & ~complete_q
-                                 & ~(queue_stub[stream] & readback_request[stream])
-                                 & ~(queue_last[stream] & ~verdict_valid[stream]);
+                                 & ~waiting_q
+                                 & ~(queue_stub[stream] & readback_request[stream]);
         assign pop_stub = queue_pop[stream] & queue_stub[stream];
-        assign pop_paired = queue_pop[stream] & queue_last[stream] & verdict_paired[stream];
-        assign pop_dropped = queue_pop[stream] & (queue_abort[stream] | (queue_last[stream] & ~verdict_paired[stream]));
+        assign take_last = queue_pop[stream] & queue_last[stream];
+        assign decide = (take_last | waiting_q) & verdict_valid[stream];
+        assign verdict_pop[stream] = decide;
+        assign pop_paired = decide & verdict_paired[stream];
+        assign pop_dropped = (queue_pop[stream] & queue_abort[stream]) | (decide & ~verdict_paired[stream]);
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                waiting_q <= 1'b0;
+            end else if (take_last && !verdict_valid[stream]) begin
+                waiting_q <= 1'b1;
+            end else if (decide) begin
+                waiting_q <= 1'b0;
+            end
+        end
 
         // stream event position
         always_ff @(posedge clk) begin
