@@ -135,8 +135,8 @@ high, and ``last`` marks the final word of a stream event. The link rules, the
 pairing window and the drop rules are in the specification. The engine takes
 words only in cycles in which ``CONTROL.enable`` is 1. After the engine is
 enabled, and after every core reset, each stream drops its words up to and
-including the first ``last`` word, so the first whole event after either is the
-first one used. When ``enable`` is cleared, stream events that are not yet
+including the first ``last`` word, even when the stream was idle, so the first
+event used is the one after that ``last`` word. When ``enable`` is cleared, stream events that are not yet
 paired are dropped and counted, and paired events run to their candidates.
 
 Candidate streams
@@ -166,7 +166,9 @@ phase falls on or after the fourth rising edge of ``fab_clk`` after
 ``fab_rst_n`` rises is served. The fabric side learns that the core has left
 reset through a synchronizer, so a transfer that needs the core is served when
 its address phase falls on or after the fourth rising edge of ``fab_clk`` after
-the core reset ends. An earlier one may get ERROR.
+the core reset ends. An earlier one is either served or answered with ERROR.
+While the fabric side sees the core in reset, it waits at most 16 wait states
+before the ERROR.
 
 Memory map
 ==========
@@ -246,8 +248,9 @@ Unlisted bits read as 0 and are ignored on write. Addresses in the register
 range that the table does not list are unmapped. Counters wrap at 65,536 and
 are cleared only by a core reset. A read in the cycle of an increment returns
 the value before or after it, and no increment is lost. ``busy`` is 1 while any stub is queued, any
-stream event is open, or any engine event is in flight, up to the cycle of its
-candidate words. ``held`` bit s is 1 while an event in compute uses weight set
+stream event is open or waits for its partner, or any engine event is in
+flight, up to the cycle of its candidate words. Words that a stream drops
+after ``enable`` rises do not set it. ``held`` bit s is 1 while an event in compute uses weight set
 s.
 
 Responses
@@ -260,7 +263,7 @@ A transfer gets ERROR, and has no effect, in each of these cases:
 
    * - Case
      - Reason
-   * - the core is in reset
+   * - the core is in reset, unless the core returns while the transfer waits (interface, AHB-Lite port)
      - the registers and memories are behind the core reset
    * - ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0
      - only aligned words are served

@@ -151,14 +151,17 @@ Stream queue overflow
 ---------------------
 
 Words are taken only in cycles in which ``CONTROL.enable`` is 1. When
-``enable`` falls, every stream event that is not yet paired is dropped and
-counted in ``UNPAIRED_COUNT``, the queues are emptied and the pairing state is
-cleared. Paired events already in the engine run to their candidates. After
+``enable`` falls, every open stream event is dropped and counted in
+``UNPAIRED_COUNT``, and a closed one that still waits for its partner is
+dropped and counted when its pairing window ends. Paired events already in
+the engine run to their candidates. After
 ``enable`` rises, and after every core reset, each stream drops its words up to
 and including its first ``last``. These words and that event are not counted.
 
 Under the link rules a stream queue holds at most one whole event beyond the
-one being built. If a kept stub arrives while fewer than two queue entries are
+one being built. An event whose ``last`` waits for the pairing verdict has
+left its queue and is still the one being built, so the next event has the
+whole queue. If a kept stub arrives while fewer than two queue entries are
 free, the stub is discarded, the stream drops every word up to and including
 its next ``last``, and the partial event in the queue is closed as dropped.
 That ``last`` takes no part in pairing, so the other stream's event of that
@@ -176,6 +179,8 @@ kept endcap stubs in arrival order. A node that was not filled is absent. Each
 node has a 4-bit layer (``{stream, layer}``, with barrel 0 and endcap 1), a
 12-bit sector phi, a 10-bit sector eta and eight INT8 features. The sector
 geometry is fixed.
+
+In these tables, layer is the stub word's 3-bit ``layer``.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +368,7 @@ down to 64 o' + 8 k) holds the weight of local output o' (0 to 3, feature
    * - 8
      - Wh1
    * - 9
-     - Wh2, score row at bytes 0 to 7 and pt row at bytes 8 to 15, the same in both macros
+     - Wh2, score row at bytes 0 to 7 and pt row at bytes 8 to 15, written alike into both macros; with different copies the head output is undefined
    * - 10 to 15
      - unused
 
@@ -537,7 +542,8 @@ the stream queues and the pairing state. Candidate streams stay idle in reset.
 The SRAM contents are kept. After the reset each stream drops its words up to
 and including the first ``last`` word that it sees, so a partial event is never
 used. While the core is in reset the AHB port answers every transfer with
-ERROR.
+ERROR, unless the core returns while the transfer waits (interface, AHB-Lite
+port).
 
 The core returns one level to the fabric, ``active``, which is high from the
 cycle the core takes a request until its acknowledge has fallen again. The
@@ -555,51 +561,6 @@ request, stretching the transfer with wait states.
 Every clock gate is an ICGx1 cell behind the ``clock_gate`` wrapper, with its
 test enable on ``scan_en``. Every gate enable is forced on while its domain is
 in reset, so gated registers see the synchronous reset.
-
-A register group runs free only where it must see every edge: the valids
-that drive the gates, one-cycle pulses, synchronizers and small control
-flags. Every other group sits behind a gate whose enable is the valid of the
-step whose data the group captures at that edge, so consecutive pipeline
-stages have enables of their own, one cycle apart. Each enable comes from a
-register, or from a short cone behind registers, because the gate's clock
-arrives a leaf stage ahead of its registers' clocks. Where one register would
-drive gates across the lane array, each lane cluster has its own copy.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Gates
-     - Enable
-   * - lane operand, weight byte and start
-     - one per lane pair, 16
-     - the cluster's step valid (``valid_q``)
-   * - lane product and clear
-     - one per lane pair, 16
-     - the step valid one cycle later (``product_valid_q``)
-   * - lane accumulator
-     - one per lane pair, 16
-     - the step valid two cycles later (``accumulate_valid_q``)
-   * - lane settings (select, last, shifts, ReLU, head)
-     - one per cluster, 2
-     - any step of the cluster in stages 3 to 6
-   * - node file ``slot_raw_q`` and ``operand_q``
-     - 2
-     - the valid of step stage 2 and of stage 3, each from its own register
-   * - gather messages and sums
-     - 2
-     - ``token_valid_q`` and ``message_valid_q``
-   * - gather token, walk, analysis and order registers
-     - 4
-     - ``active_q``, ``running_q``, and the first two cycles after an adjacency load
-   * - quiet banks of the node builder, pairing, sorter, bridge, weight fetch, stub inputs, sequencer stages, configuration counters and edge finder
-     - 46
-     - each bank's own load condition
-
-A lane gate replaces the zero-operand hold of an idle lane: the lane's
-registers keep their values between steps, and the accumulate add with its
-clear stays a one-cycle loop with no hold multiplexer. The SRAM clocks are
-not gated (see Power).
 
 For test, every flip-flop is a scan flip-flop (SDFHx1) but those inside the
 reset synchronizers and the first stage of each clock-crossing synchronizer,
@@ -638,7 +599,7 @@ object by its place in the tree rather than by name.
      - gated branches, whose arrival they balance against the free registers
      - default
    * - clock gates
-     - ICGx4 (202 on ``core_clk``, three on ``fab_clk``), each near its enable logic, and the 48 lane gates in free rows of the lane bands at the middle of their registers' slots
+     - ICGx4 (100 on ``core_clk``, one on ``fab_clk``), each near its enable logic
      - a BUFx24 beside the gate, which starts an H-tree of the branch
      - default
    * - copies of long upper buffers
@@ -655,7 +616,7 @@ object by its place in the tree rather than by name.
      - default
    * - SRAM clock buffers
      - one BUFx12f beside each macro's clock pin
-     - the macro's clock pin, from the net two levels above the nearest free leaf or from the ungated net into the nearest clock gate, whichever is closer
+     - the macro's clock pin, from the net two levels above the nearest free leaf
      - default
 
 The RTL instantiates every clock gate as an ICGx1 behind the ``clock_gate``
@@ -702,20 +663,10 @@ at the register clock pins at TT and 37.9 ps of port skew (runs r46 and
 r47, release 1.3), against
 94.6, 50.2 and 31.1 ps with it (run r37).
 
-The SRAM clock pins are driven one tree level or more above the registers'
-leaves, so each macro takes its clock ahead of the registers that feed it.
-This meets the macros' 50 ps hold time with few hold buffers and costs setup
-into the macros, which has over 300 ps at SS. Since release 1.4 most
-registers beside the macros sit behind clock gates, and the nearest ungated
-leaf lay up to 144.6 um from a weight macro (run r50's first tree). The
-buffer therefore hangs from the ungated net into the nearest clock gate
-where that is closer than the nearest free leaf, which puts the macro's edge
-a gate and a leaf stage ahead of the gated registers.
-
-The builder can leave a lone register on an upper net among leaf buffers
-(one in run r50's first tree, at 117.6 ps of clock-pin slew at SS). The stage
-moves any such register to the nearest leaf of its own branch, the same gate
-and clock, so that it waits as long as its neighbours.
+The SRAM clock pins are driven one tree level above the registers' leaves,
+so each macro takes its clock ahead of the registers that feed it. This
+meets the macros' 50 ps hold time with few hold buffers and costs setup into
+the macros, which has over 300 ps at SS.
 
 Slew
 ~~~~
@@ -1145,14 +1096,6 @@ buffers) and 10.3% (weights) of the cycles, so the SRAM item falls to about
 SRAM gates its own clock, and a gate at the macro pin would take the lead
 that meets the macros' hold.
 
-Release 1.4's candidate (run r50) gates 98.1% of the register clock pins
-with 205 gates and reads 39.86 mW over the whole workload, 2.34 mW under
-release 1.3. Over the event window its standard cells take 15.39 mW against
-release 1.3's 14.80 mW: the registers save 1.42 mW, and the gated branches'
-own buffers cost 2.02 mW more, since each new gate drives a BUFx24 of its
-own and the early lane branches are balanced by delay buffers that run on
-every edge. Run r50's record gives the tables.
-
 Floorplan
 =========
 
@@ -1218,10 +1161,6 @@ first synthesis, and later netlists keep it:
      - 112.590
 
 After the freeze an RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit message. The freeze was lifted once,
-for release 1.4's clock gates (reason: Power, Further savings, on run r47's
-power report), and set again on the commit that carries them. Function did
-not change: the reference model, the interface description and the
-testbench's cases are those of release 1.3. The derivation of the outline
+or a failing test, named in its commit message. The derivation of the outline
 from the first synthesis is kept in the floorplan section of the run
 records.

@@ -66,7 +66,7 @@ Runs
    * - ``test=random``
      - random events, empty events, events with fewer than three nodes, more than eight stubs on a stream, more than 64 edges, sums that saturate both ways; directed gather events checked against the bench's own model of the specification, with sums held at -2048; gather order events in which destination group 3 is gathered first
    * - ``test=pairing``
-     - a missing ``last``, skewed streams, a reset that would join neighbouring crossings, an idle cycle inside an event after a reset; random crossings inside the link rules, queue overflow beyond them, and an open event ended by clearing ``enable``
+     - a missing ``last``, skewed streams, the early stream's next event sending its eight kept stubs (seven after a stub word with ``last``) right after its ``last`` while the other stream's ``last`` is up to 64 cycles away (``pairing_early_next``), a reset that would join neighbouring crossings, an idle cycle inside an event after a reset; random crossings inside the link rules, queue overflow beyond them, and an open event ended by clearing ``enable``
    * - ``test=ahb``
      - weight and template load and read-back, every ERROR case, writes around a weight-set switch, shifts per set
    * - ``test=resets``

@@ -6,11 +6,11 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 The picture shows the placed database of run r47, the release 1.3 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/r46_routed.png` shows the routed wires of release 1.3, and `runs/r46_clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates); run r46 drew both and r47 drew them again byte for byte. Release 1.2's are `runs/routed.png` and `runs/clock_slew_TT.png` (r37). The placement is that of releases 1.0 to 1.2, and the placed picture, first committed from r19, was drawn again byte for byte (`make image` in r47's clone after r48).
 
-**Release 1.4 is not released yet.** Main carries its clock gates (RTL commit 48b9166), the slot stage for the lane gates, the swap stage with a slew margin, the tree stage's SRAM clock and stray-register rules and the event-window power script. Its candidate run r50 (below, "Release 1.4, in progress") gives SIGNOFF FAIL on the clock-pin slew at TT and does not meet the tree's 100 ps limit, so its views are not committed, and every figure of the targets table below is still release 1.3's.
+**Main carries release 1.3's design with the stream queue mended (commit a4862e9), and its layout run r51 is in progress; every figure of the targets table below is still release 1.3's.** A stream's `last` now leaves its queue at once and waits for its pairing verdict in a register of the node builder, so that an event waiting for its partner takes no queue room from the next one (test `pairing_early_next` in `test=pairing`). Release 1.4's clock gates are not on main: their RTL and flow are at commit 2f01b3a, and their candidate r50 failed the tree's slew limits (see "Release 1.4, deferred").
 
 **Release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3 keeps the RTL, outline, floorplan, placement and constraints of release 1.2 and changes two things (see "Release 1.3"): a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and the upper clock-tree nets at the default wire rule, since the double-spacing rule made detailed route five times slower. Run r47, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 64ddaa1 with an empty build folder, gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), and all ten own checks passed on its routed database, `check_vt_swap` and `check_views` among them, in 14,731 s (4.09 hours) at 8 threads. Run r48, `signoff run signoff/gnf_engine.toml --release` on r47's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Leakage at SS is 1.213 mW against release 1.2's 2.237 mW, and total power 42.20 mW against 43.73 mW: the leakage target of half of release 1.2's (1.118 mW) is missed, and the total fell by more than the leakage saved, as the job asked (see Open). Setup at SS is +20.0 ps in `func` and hold is above release 1.2's at every corner; every clock-tree pin is inside 100 ps (worst 85.9 ps at SS), the register clock pins are within the tree's 57 ps target at TT (52.0 ps), and the port skew is 37.9 ps (limit 49.9 ps). The targets table and the release sections give the figures of the released commits.
 
-The RTL is frozen from commit 48b9166 on, the commit that carries release 1.4's clock gates. It was frozen from 895f572 until the freeze was lifted for that change alone, whose reason is the specification's Power section, Further savings (run r47's power report). The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
+The RTL is frozen. Since the freeze it has changed on main once, at a4862e9, for the stream queue (reason: the failing test `pairing_early_next`); release 1.4's clock gates (48b9166) lifted the freeze on a line that main no longer carries. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Closed: the specification, interface, microarchitecture and test plan (`doc/`), 
 
 Open:
 
-- Release 1.4 (issue of the clock gates) is not built: its candidate r50 fails the tree's limits and the event-window power target, and misses the leakage target of 1.235 mW (1.288 mW); see "Release 1.4, in progress". The next attempt needs a tree change for gated branches (a lane gate driving its leaves without a BUFx24 of its own, no delay buffers on the free clock, and copies of a buffer that a gate drives where its sinks spread over 60 um) and a keep on the step-valid copies in synthesis, then a new candidate and a clean release run.
+- Release 1.4 (the clock gates) is deferred and not on main (commit 2f01b3a; see "Release 1.4, deferred"): its candidate r50 failed the tree's limits and the event-window power target, and missed the leakage target of 1.235 mW (1.288 mW). A next attempt needs the stream queue mend on its RTL, a tree change for gated branches (a lane gate driving its leaves without a BUFx24 of its own, no delay buffers on the free clock, and copies of a buffer that a gate drives where its sinks spread over 60 um) and a keep on the step-valid copies in synthesis.
 - Main's swap stage now keeps the 90% slew margin (r50: 283.9 ps) and no longer retries every cell after a take-back (passes after the first: 7 s in r50); release 1.3's figures below predate it.
 - The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW (r47), against 2.237 mW. What kept each kind of cell from RVT (`flow/vt_kept.tcl` on r47's build and its power report; setup slack is the worst path through the cell at SS, TT or FF):
 
@@ -77,9 +77,9 @@ Open:
 - Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
 - A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
 
-## Release 1.4, in progress
+## Release 1.4, deferred
 
-Release 1.4 gates the clocks of the free-running registers in the RTL (specification, Clocks, resets and test) and rebuilds the block on release 1.3's outline, floorplan and constraints. Run r50 (`runs/r50_candidate_1_4.rst`) built main from an empty build folder at 8 threads: `make grt` on commit e1b41d6, then `make signoff` on 2e5ccbf. It gave SIGNOFF FAIL with 27 groups passed; `clocks` failed on four register clock pins of the weight fetch at 67.1 ps at TT (limit 60 ps), and `rebuilt` and `record` failed as they must while the committed views and record are release 1.3's. Its own clock-pin report reads 11 tree buffer inputs over the 100 ps clock-path limit at SS (worst 120.2 ps), all under a buffer that a clock gate drives. It is therefore not a release candidate.
+Release 1.4 gates the clocks of the free-running registers in the RTL and rebuilds the block on release 1.3's outline, floorplan and constraints. Its RTL, slot stage, tree stage and records are at commit 2f01b3a; main returned to release 1.3's RTL, tree stage and slot stage at 1335d51, kept the swap stage's slew margin and the event-window power script, and carries the stream queue mend, which release 1.4's RTL lacks. Run r50 (`runs/r50_candidate_1_4.rst`) built 2f01b3a's flow from an empty build folder at 8 threads and gave SIGNOFF FAIL with 27 groups passed; `clocks` failed on four register clock pins of the weight fetch at 67.1 ps at TT (limit 60 ps), and its own clock-pin report reads 11 tree buffer inputs over the 100 ps clock-path limit at SS (worst 120.2 ps), all under a buffer that a clock gate drives.
 
 | Figure at SS unless named | r50 | Release 1.3 (r47) | Target of the job |
 |---|---|---|---|
