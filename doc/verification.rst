@@ -147,8 +147,8 @@ Three mutants of the current draw are not caught, and no test is planned for the
      - The entry is then loaded in every cycle in which the write pointer is on it. In such a cycle the entry holds no word that will be read, because it is either the next free entry or, with all nine entries in use, the head, whose word is already in the head register. The only other change is the head word while the queue is empty, which the node builder does not use. No behaviour at the ports can differ, so the ``write`` term of each entry's gate enable saves power and has no function.
    * - ``state_q == MERGE`` stuck at 1 in the load enable of the weight read data register
      - The register then also loads in every cycle while the last access was not a write. A weight read is answered in the cycle after its merge step, from the value loaded in that step, so every read returns the same data. The one change at the ports is ``ahb_hrdata`` after an OKAY weight write, which then shows a part of the word held at the weight macro instead of the data of the last weight read. AHB-Lite leaves HRDATA undefined in a write and the interface description gives it no value, so no test checks it.
-   * - the reset term stuck at 1 in the clock-gate enable of stage 1 of the sequencer's step pipeline
-     - The gate then passes every clock edge, so the stage's pass kind, group and last flag load in every cycle instead of only with a valid token. Every reader of those fields takes them together with ``stage_valid_q``, which is not gated, and an idle stage is never read. No behaviour at the ports can differ: the term only saves clock power, as every enable term of a gate that sits in front of a register with its own valid does.
+   * - ``access_state_q == ACCESS_IDLE`` stuck at 1 in the start condition of the edge finder's pair walk
+     - The walk could then start while an AHB template access is in its read, capture or reply state. A template access is refused unless ``CONTROL.enable`` is 0 and ``STATUS.busy`` is 0 when it is taken. With ``enable`` at 0 the streams take no word, so no event can complete its nodes, and ``enable`` can only rise by a later AHB write, which the port takes after the template access has been answered, since it carries one transfer at a time. The walk therefore never meets an access in progress, and no behaviour at the ports can differ; the term guards the template macros against a start that the refusal rule already excludes.
 
 Known limits
 ============
