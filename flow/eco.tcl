@@ -732,7 +732,13 @@ global_route -start_incremental
 if {$slews_before > 0 || $caps_before > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering
+# Buffer removal is left out as well: on run r51's routed database the
+# resizer's trial removal of a placement buffer stopped setup repair with
+# RSZ-0074 on the buffer's output net (a route to 1 of its 22 sinks), while
+# the same session without it estimated every net and repaired to +20.2 ps at
+# SS by sizing 12 cells and swapping the pins of 2. A removal would also merge
+# two routed nets and reroute all their sinks.
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 puts "eco: repaired at [elapsed]"
 
