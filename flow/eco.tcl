@@ -80,18 +80,29 @@ proc marker_nets {drc_file} {
     set channel [open $drc_file]
     while {[gets $channel line] >= 0} {
         if {[string match "srcs:*" [string trim $line]]} {
-            foreach source [lrange [string trim $line] 1 end] {
+            # split on white space alone: as a Tcl list the line would lose
+            # the backslashes of escaped brackets
+            foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
                 if {[string match "net:*" $source]} {
-                    lappend names [string map {\\ {}} [string range $source 4 end]]
+                    lappend names [string range $source 4 end]
                 }
             }
         }
     }
     close $channel
     set nets {}
+    # The report writes a bus bit as the database names it, with its
+    # brackets escaped (lane_value\[191\] in run r51); a name that the
+    # database does not know stops the stage rather than drop the net.
     foreach name [lsort -unique $names] {
         set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {$net eq "NULL"} {
+            set net [$::block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            fail "net $name of a router marker is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
             lappend nets $net
         }
     }
