@@ -477,6 +477,10 @@ proc slew_culprits {pin} {
 # registers on the clock nets of its ends, whose clock pins load the leaf
 # buffers. A setup miss takes back the cells on the path alone where it has
 # any, since a neighbour's load moves a path by far less than a cell on it.
+# Where none of these was swapped, the drivers of the other inputs of the
+# path's cells are taken: in run r51 a path at +20.0 ps fell to +19.81 ps at
+# SS with no swapped cell on it, among its nets' loads or on its registers'
+# clock nets.
 proc suspects {pins side} {
     set names {}
     foreach name $pins {
@@ -491,6 +495,22 @@ proc suspects {pins side} {
         set inst [dict get $::instances $key]
         lappend names [$inst getName]
         if {$side eq "max"} {
+            continue
+        }
+        if {$side eq "inputs"} {
+            # the drivers of every input of a cell on the path: the timer
+            # keeps the slowest edge at a pin over all its arcs, so a slower
+            # side input slows the path's edge after the cell
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach other [[$input getNet] getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend names [[$other getInst] getName]
+                    }
+                }
+            }
             continue
         }
         set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
@@ -519,7 +539,7 @@ proc suspects {pins side} {
 # The swaps of the latest batch or pass are taken back first, so that a
 # miss does not undo earlier swaps that it does not need to.
 proc culprits {pins side} {
-    foreach reach [expr {$side eq "max" ? "max min" : "min"}] {
+    foreach reach [expr {$side eq "max" ? "max min inputs" : "min inputs"}] {
         set names [suspects $pins $reach]
         foreach scope {latest any} {
             set found {}
