@@ -469,6 +469,44 @@ proc slew_culprits {pin} {
             return $found
         }
     }
+    # Then further up the fanin, level by level: a slower edge passes through
+    # the cells after a swapped one (run r51: 18 pins over the bar after a
+    # batch, none with a swapped cell within two levels).
+    set level [lsort -unique $upstream]
+    set seen [dict create]
+    for {set depth 3} {$depth <= 8 && [llength $level]} {incr depth} {
+        set next {}
+        foreach name $level {
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach other_driver [[$input getNet] getITerms] {
+                    if {[$other_driver isOutputSignal]} {
+                        lappend next [[$other_driver getInst] getName]
+                    }
+                }
+            }
+        }
+        set found {}
+        foreach name [lsort -unique $next] {
+            if {[dict exists $::original $name]} {
+                lappend found $name
+            }
+        }
+        if {[llength $found]} {
+            return $found
+        }
+        set level [lsort -unique $next]
+    }
     return {}
 }
 
@@ -580,6 +618,9 @@ proc settle {label} {
             foreach violation [lrange $found 0 9] {
                 lassign $violation corner side slack pins
                 puts [format "  %s %s %.2f ps: %s" $corner $side $slack [join $pins " "]]
+            }
+            foreach pin [lrange $slews 0 9] {
+                puts "  slew over its bar: $pin"
             }
             fail "$label: [llength $found] endpoints and [llength $slews] slews over their limits with no swapped cell near them"
         }
