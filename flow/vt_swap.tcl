@@ -470,12 +470,15 @@ proc slew_culprits {pin} {
         }
     }
     # Then further up the fanin, level by level: a slower edge passes through
-    # the cells after a swapped one (run r51: 18 pins over the bar after a
-    # batch, none with a swapped cell within two levels).
-    set level [lsort -unique $upstream]
+    # the cells after a swapped one, and a register's output edge follows
+    # its clock pin's, which the other registers on its clock net load (run
+    # r51: 18 pins over the bar after a batch, none with a swapped cell
+    # within two levels).
+    set level [lsort -unique $drivers]
     set seen [dict create]
-    for {set depth 3} {$depth <= 8 && [llength $level]} {incr depth} {
+    for {set depth 1} {$depth <= 8 && [llength $level]} {incr depth} {
         set next {}
+        set candidates {}
         foreach name $level {
             if {[dict exists $seen $name]} {
                 continue
@@ -486,10 +489,20 @@ proc slew_culprits {pin} {
                 continue
             }
             foreach input [$inst getITerms] {
-                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                set net [$input getNet]
+                if {$net eq "NULL" || [$input isOutputSignal]} {
                     continue
                 }
-                foreach other_driver [[$input getNet] getITerms] {
+                if {[dict exists $::tree_nets [$net getName]]} {
+                    foreach other [$net getITerms] {
+                        lappend candidates [[$other getInst] getName]
+                    }
+                    continue
+                }
+                if {![$input isInputSignal]} {
+                    continue
+                }
+                foreach other_driver [$net getITerms] {
                     if {[$other_driver isOutputSignal]} {
                         lappend next [[$other_driver getInst] getName]
                     }
@@ -497,7 +510,7 @@ proc slew_culprits {pin} {
             }
         }
         set found {}
-        foreach name [lsort -unique $next] {
+        foreach name [lsort -unique [concat $next $candidates]] {
             if {[dict exists $::original $name]} {
                 lappend found $name
             }
