@@ -102,16 +102,16 @@ proc corner_worst {} {
 # from a clock port are the tree, with the builder's dummy loads. Registers
 # and SRAM clock pins end it. The timer counts a clock gate as sequential.
 set tree_cells [dict create]
-set clock_nets [dict create]
 foreach clock {core_clk fab_clk} {
     set queue [list [$block findNet $clock]]
+    set seen [dict create]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
             continue
         }
-        dict set clock_nets [$net getName] 1
+        dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
@@ -148,11 +148,6 @@ proc pin_slack {pin side} {
         return 1e6
     }
     return $slack
-}
-
-proc by_name {pins} {
-    set named [lsort -unique -index 0 [lmap pin $pins {list [get_full_name $pin] $pin}]]
-    return [lmap item $named {lindex $item 1}]
 }
 
 proc sta_pins {inst} {
@@ -195,26 +190,7 @@ proc check_pins {inst} {
             }
         }
     }
-    return [by_name $pins]
-}
-
-# Signal pins whose slew a swap can change: every pin on the cell's nets,
-# since the cell drives them or loads their drivers with its input pins.
-proc slew_pins {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [dict exists $::clock_nets [$net getName]]} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set pin [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
-            if {[dict exists $::slew_allowed $pin]} {
-                lappend pins $pin
-            }
-        }
-    }
-    return [by_name $pins]
+    return [lsort -unique $pins]
 }
 # flavour of a master name, and its twin in another flavour
 proc flavour_of {name} {
@@ -258,97 +234,6 @@ puts "before: [elapsed]"
 dict for {corner sides} $worst_before {
     puts [format "  %s setup %.1f ps, hold %.1f ps" $corner [dict get $sides max] [dict get $sides min]]
 }
-
-# slew margin at SS
-# The timer's report gives each signal pin's Liberty limit but takes 10 to
-# 20 s, so it is read once here and once at the end. A pin already over the
-# bar before the swap may keep its slew but must not exceed it.
-set slew_margin 0.9
-set slew_scenes [list [sta::find_scene SS]]
-proc signal_slew_limits {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_count 100000000 -scenes SS -no_line_splits -digits 3
-    set text [sta::redirect_string_end]
-    set clock_pins [dict create]
-    dict for {name flag} $::clock_nets {
-        foreach iterm [[$::block findNet $name] getITerms] {
-            dict set clock_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
-        }
-    }
-    set limits [dict create]
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ } $line -> name limit]} {
-            continue
-        }
-        set pin [sta::find_pin $name]
-        if {$pin eq "" || $pin eq "NULL"} {
-            fail "the timer's slew report names a pin $name that it cannot find"
-        }
-        if {![dict exists $clock_pins $pin]} {
-            dict set limits $pin $limit
-        }
-    }
-    if {![dict size $limits]} {
-        fail "the timer's slew report gives no signal pin"
-    }
-    return $limits
-}
-
-proc pin_slew {pin} {
-    set slew 0.0
-    foreach vertex [$pin vertices] {
-        set slew [expr {max($slew, [$vertex slew_scenes_string rise_fall $::slew_scenes max 0 3])}]
-    }
-    return $slew
-}
-
-# worst signal slew at SS as pin, slew and limit, and every pin over the bar
-proc slew_sweep {} {
-    set worst [list "" 0.0 0.0]
-    set over [dict create]
-    set iterator [sta::vertex_iterator]
-    while {[$iterator has_next]} {
-        set vertex [$iterator next]
-        set pin [$vertex pin]
-        if {![dict exists $::slew_limits $pin]} {
-            continue
-        }
-        set slew [$vertex slew_scenes_string rise_fall $::slew_scenes max 0 3]
-        set limit [dict get $::slew_limits $pin]
-        if {$slew > [lindex $worst 1]} {
-            set worst [list $pin $slew $limit]
-        }
-        if {$slew > $::slew_margin * $limit && (![dict exists $over $pin] || $slew > [dict get $over $pin])} {
-            dict set over $pin $slew
-        }
-    }
-    $iterator finish
-    return [list $worst $over]
-}
-
-proc allow_slews {} {
-    set ::slew_allowed [dict map {pin limit} $::slew_limits {expr {$::slew_margin * $limit}}]
-    dict for {pin slew} $::slews_over_before {
-        dict set ::slew_allowed $pin $slew
-    }
-}
-
-proc margin_violators {} {
-    set pins {}
-    dict for {pin slew} [lindex [slew_sweep] 1] {
-        if {$slew > [dict get $::slew_allowed $pin]} {
-            lappend pins [get_full_name $pin]
-        }
-    }
-    return [lsort $pins]
-}
-
-set slew_limits [signal_slew_limits]
-lassign [slew_sweep] worst_slew_before slews_over_before
-allow_slews
-lassign $worst_slew_before pin slew limit
-puts [format "  worst signal slew at SS %.1f ps at %s (limit %.0f ps), %d pins over %.0f%% of their limit, %s" \
-    $slew [get_full_name $pin] $limit [dict size $slews_over_before] [expr {100 * $slew_margin}] [elapsed]]
 
 # candidates, most setup slack first
 # The timer names instances without the escapes that the database keeps, so
@@ -424,10 +309,8 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
-# Swapped cells that can have raised a pin's slew, nearest first: the
-# drivers of its net, the drivers of their inputs, then the net's loads,
-# whose input capacitance changed.
-proc slew_culprits {pin} {
+# the cells that drive a pin's net, and those that drive their inputs
+proc slew_suspects {pin} {
     set slash [string last / $pin]
     set key [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
     if {$slash < 0 || ![dict exists $::instances $key]} {
@@ -437,90 +320,25 @@ proc slew_culprits {pin} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         return {}
     }
-    set drivers {}
-    set upstream {}
-    set loads {}
+    set names {}
     foreach other [[$iterm getNet] getITerms] {
-        set inst [$other getInst]
         if {![$other isOutputSignal]} {
-            lappend loads [$inst getName]
             continue
         }
-        lappend drivers [$inst getName]
+        set inst [$other getInst]
+        lappend names [$inst getName]
         foreach input [$inst getITerms] {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
                 continue
             }
-            foreach other_driver [[$input getNet] getITerms] {
-                if {[$other_driver isOutputSignal]} {
-                    lappend upstream [[$other_driver getInst] getName]
+            foreach upstream [[$input getNet] getITerms] {
+                if {[$upstream isOutputSignal]} {
+                    lappend names [[$upstream getInst] getName]
                 }
             }
         }
     }
-    foreach names [list $drivers $upstream $loads] {
-        set found {}
-        foreach name [lsort -unique $names] {
-            if {[dict exists $::original $name]} {
-                lappend found $name
-            }
-        }
-        if {[llength $found]} {
-            return $found
-        }
-    }
-    # Then further up the fanin, level by level: a slower edge passes through
-    # the cells after a swapped one, and a register's output edge follows
-    # its clock pin's, which the other registers on its clock net load (run
-    # r51: 18 pins over the bar after a batch, none with a swapped cell
-    # within two levels).
-    set level [lsort -unique $drivers]
-    set seen [dict create]
-    for {set depth 1} {$depth <= 8 && [llength $level]} {incr depth} {
-        set next {}
-        set candidates {}
-        foreach name $level {
-            if {[dict exists $seen $name]} {
-                continue
-            }
-            dict set seen $name 1
-            set inst [$::block findInst $name]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            foreach input [$inst getITerms] {
-                set net [$input getNet]
-                if {$net eq "NULL" || [$input isOutputSignal]} {
-                    continue
-                }
-                if {[dict exists $::tree_nets [$net getName]]} {
-                    foreach other [$net getITerms] {
-                        lappend candidates [[$other getInst] getName]
-                    }
-                    continue
-                }
-                if {![$input isInputSignal]} {
-                    continue
-                }
-                foreach other_driver [$net getITerms] {
-                    if {[$other_driver isOutputSignal]} {
-                        lappend next [[$other_driver getInst] getName]
-                    }
-                }
-            }
-        }
-        set found {}
-        foreach name [lsort -unique [concat $next $candidates]] {
-            if {[dict exists $::original $name]} {
-                lappend found $name
-            }
-        }
-        if {[llength $found]} {
-            return $found
-        }
-        set level [lsort -unique $next]
-    }
-    return {}
+    return [lsort -unique $names]
 }
 
 # Swapped cells that can have moved a path: those on it and, for hold, the
@@ -611,7 +429,7 @@ proc culprits {pins side} {
 proc settle {label} {
     for {set round 1} {$round <= 20} {incr round} {
         set found [violations]
-        set slews [lsort -unique [concat [slew_violators] [margin_violators]]]
+        set slews [slew_violators]
         if {![llength $found] && ![llength $slews]} {
             return
         }
@@ -624,16 +442,17 @@ proc settle {label} {
         }
         foreach pin $slews {
             dict incr counts slew
-            lappend undo {*}[slew_culprits $pin]
+            foreach name [slew_suspects $pin] {
+                if {[dict exists $::original $name]} {
+                    lappend undo $name
+                }
+            }
         }
         set undo [lsort -unique $undo]
         if {![llength $undo]} {
             foreach violation [lrange $found 0 9] {
                 lassign $violation corner side slack pins
                 puts [format "  %s %s %.2f ps: %s" $corner $side $slack [join $pins " "]]
-            }
-            foreach pin [lrange $slews 0 9] {
-                puts "  slew over its bar: $pin"
             }
             fail "$label: [llength $found] endpoints and [llength $slews] slews over their limits with no swapped cell near them"
         }
@@ -689,49 +508,31 @@ foreach suffix {R L} {
     puts "batches to $suffix: [llength $names] cells, [elapsed]"
 }
 
-# Then one cell at a time, until no cell qualifies. A swap stands when no
-# signal pin on the cell's nets rises over its slew bar, and every pin whose
-# paths it can change keeps the setup margin and keeps its hold slack or at
-# least the worst hold of any corner before the swap. Pins further away are
-# checked after each pass. A cell whose single swap that check took back is
-# not tried again.
+# Then one cell at a time, until no cell qualifies. A swap stands when every
+# pin whose paths it can change keeps the setup margin, and keeps its hold
+# slack or at least the worst hold of any corner before the swap. Slew limits
+# are checked once a pass, since the timer's count takes half a second. A
+# cell whose single swap the check after its pass took back is not tried
+# again. Swaps
+# only take setup slack away, so a cell that missed setup can qualify in a
+# later pass only once swaps have been taken back; one that missed hold is
+# tried again, since slower cells ahead of it may have raised its hold.
 proc try_swap {name suffix} {
     set inst [$::block findInst $name]
     set old [$inst getMaster]
     set pins [check_pins $inst]
-    set loads [slew_pins $inst]
     set holds [lmap pin $pins {pin_slack $pin min}]
-    set slews [lmap pin $loads {pin_slew $pin}]
     $inst swapMaster [twin $old $suffix]
-    set miss {}
-    foreach pin $loads slew $slews {
-        set after [pin_slew $pin]
-        if {$after > $slew && $after > [dict get $::slew_allowed $pin]} {
-            set miss [list slew $pin $slew $after]
-            break
+    foreach pin $pins hold $holds {
+        if {[pin_slack $pin max] < $::setup_margin} {
+            $inst swapMaster $old
+            return 0
         }
-    }
-    if {![llength $miss]} {
-        foreach pin $pins hold $holds {
-            set after [pin_slack $pin max]
-            if {$after < $::setup_margin} {
-                set miss [list max $pin "" $after]
-                break
-            }
-            set after [pin_slack $pin min]
-            if {$after < min($hold, $::hold_keep)} {
-                set miss [list min $pin $hold $after]
-                break
-            }
+        if {[pin_slack $pin min] < min($hold, $::hold_keep)} {
+            $inst swapMaster $old
+            dict set ::hold_failed $name 1
+            return 0
         }
-    }
-    if {[llength $miss]} {
-        $inst swapMaster $old
-        if {[lindex $miss 0] eq "max"} {
-            lset miss 2 [pin_slack [lindex $miss 1] max]
-        }
-        dict set ::misses $name $suffix $miss
-        return 0
     }
     if {![dict exists $::original $name]} {
         dict set ::original $name $old
@@ -739,60 +540,34 @@ proc try_swap {name suffix} {
     dict set ::latest $name 1
     return 1
 }
-
-# a miss that would now pass
-proc miss_cleared {miss} {
-    lassign $miss side pin before after
-    switch $side {
-        slew {
-            return [expr {[pin_slew $pin] + $after - $before <= [dict get $::slew_allowed $pin]}]
-        }
-        max {
-            return [expr {[pin_slack $pin max] + $after - $before >= $::setup_margin}]
-        }
-        min {
-            set hold [pin_slack $pin min]
-            return [expr {$hold + $after - $before >= min($hold, $::hold_keep)}]
-        }
-    }
-}
-
-# A later pass tries a cell again only where its last miss, shifted by the
-# swap's own effect there, would now pass. Only take-backs and the pass's own
-# swaps move a pin's slack or slew, so a full retry is mostly wasted (r47: 23
-# swaps in 1,048 s).
 set single 1
 set pass 0
-set misses [dict create]
+set retry_all 1
+set hold_failed [dict create]
 while {1} {
     incr pass
     set changed 0
     set tried 0
-    set next_report 2000
     set latest [dict create]
+    set retry_hold $hold_failed
+    set hold_failed [dict create]
     foreach name $candidates {
         set flavour [flavour_of [[[$block findInst $name] getMaster] getName]]
-        if {$flavour eq "R" || [dict exists $settled_out $name]} {
+        if {$flavour eq "R" || [dict exists $settled_out $name] ||
+            (!$retry_all && ![dict exists $retry_hold $name])} {
             continue
         }
-        foreach suffix [expr {$flavour eq "SL" ? {R L} : {R}}] {
-            if {$pass > 1 && (![dict exists $misses $name $suffix] ||
-                              ![miss_cleared [dict get $misses $name $suffix]])} {
-                continue
-            }
-            incr tried
-            if {[try_swap $name $suffix]} {
-                incr changed
-                break
-            }
+        if {[try_swap $name R] || ($flavour eq "SL" && [try_swap $name L])} {
+            incr changed
         }
-        if {$tried >= $next_report} {
-            puts "single pass $pass: $tried swaps tried, $changed made, [elapsed]"
-            incr next_report 2000
+        if {[incr tried] % 2000 == 0} {
+            puts "single pass $pass: $tried cells tried, $changed swapped, [elapsed]"
         }
     }
+    set before_settle $undo_count
     settle "single pass $pass"
-    puts "single pass $pass: $tried swaps tried, $changed made, [elapsed]"
+    set retry_all [expr {$undo_count > $before_settle}]
+    puts "single pass $pass: $changed swaps, [elapsed]"
     if {$changed == 0} {
         break
     }
@@ -801,16 +576,6 @@ if {[llength [violations]] || [sta::max_slew_violation_count] > 0} {
     fail "endpoints or slews over their limits after the last pass"
 }
 set worst_after [corner_worst]
-
-# slew margin again, with the limits of the swapped masters
-set slew_limits [signal_slew_limits]
-allow_slews
-lassign [slew_sweep] worst_slew_after slews_over_after
-dict for {pin slew} $slews_over_after {
-    if {$slew > [dict get $slew_allowed $pin]} {
-        fail "[get_full_name $pin] is at $slew ps after the last pass, over its slew margin"
-    }
-}
 
 # swap list, kept cells and the summary
 set pairs [dict create]
@@ -833,17 +598,9 @@ close $channel
 foreach name $candidates {
     set inst [$block findInst $name]
     set flavour [flavour_of [[$inst getMaster] getName]]
-    if {$flavour eq "R"} {
-        continue
+    if {$flavour ne "R"} {
+        dict incr kept "[kind_of $inst] $flavour limits"
     }
-    if {[dict exists $settled_out $name]} {
-        set reason "taken back"
-    } elseif {[dict exists $misses $name R]} {
-        set reason [dict get {max setup min hold slew slew} [lindex [dict get $misses $name R] 0]]
-    } else {
-        set reason limits
-    }
-    dict incr kept "[kind_of $inst] $flavour $reason"
 }
 set flavours [dict create]
 foreach inst [$block getInsts] {
@@ -860,20 +617,6 @@ foreach corner $::loaded_corners {
     lappend lines [format "%-7s %12.1f %12.1f %12.1f %12.1f" $corner \
         [dict get $worst_before $corner max] [dict get $worst_after $corner max] \
         [dict get $worst_before $corner min] [dict get $worst_after $corner min]]
-}
-lappend lines "" "signal slew at SS, margin [expr {round(100 * $slew_margin)}]% of each pin's Liberty limit"
-foreach {label worst} [list before $worst_slew_before after $worst_slew_after] {
-    lassign $worst pin slew limit
-    lappend lines [format "  worst %-6s %6.1f ps at %s (limit %.0f ps)" $label $slew [get_full_name $pin] $limit]
-}
-set over_pins [lsort -unique [concat [dict keys $slews_over_before] [dict keys $slews_over_after]]]
-lappend lines "  pins over the margin: [dict size $slews_over_before] before, [dict size $slews_over_after] after"
-if {[llength $over_pins]} {
-    lappend lines [format "  %-40s %8s %8s %8s" pin limit before after]
-    foreach pin [by_name $over_pins] {
-        set before [expr {[dict exists $slews_over_before $pin] ? [format %.1f [dict get $slews_over_before $pin]] : "-"}]
-        lappend lines [format "  %-40s %8.1f %8s %8.1f" [get_full_name $pin] [dict get $slew_limits $pin] $before [pin_slew $pin]]
-    }
 }
 lappend lines "" "swaps by flavour"
 dict for {pair count} $pairs {

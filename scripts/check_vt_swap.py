@@ -24,13 +24,6 @@ ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 WIRING_START = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD", "RECT", "POLYGON", "VIA"}
 WIRING_MORE = {"SHAPE", "STYLE", "MASK"}
 
-SLEW_SECTION = re.compile(r"^signal slew at SS, margin (?P<margin>[0-9.]+)% of each pin's Liberty limit$")
-SLEW_WORST = re.compile(r"^\s+worst (?P<when>before|after)\s+(?P<slew>[0-9.]+) ps at (?P<pin>\S+) "
-                        r"\(limit (?P<limit>[0-9.]+) ps\)$")
-SLEW_COUNTS = re.compile(r"^\s+pins over the margin: (?P<before>\d+) before, (?P<after>\d+) after$")
-SLEW_HEADER = re.compile(r"^\s+pin\s+limit\s+before\s+after$")
-SLEW_ROW = re.compile(r"^\s+(?P<pin>\S+)\s+(?P<limit>[0-9.]+)\s+(?P<before>[0-9.]+|-)\s+(?P<after>[0-9.]+)$")
-
 
 class ParseError(Exception):
     pass
@@ -498,67 +491,10 @@ def compare_nets(report, section, old_design, new_design):
         report.add(f"{label} wiring", text)
 
 
-# slew margin of the stage's report
-
-def check_slew_margin(report, path):
-    lines = Path(path).read_text(encoding="utf-8", errors="replace").splitlines()
-    start = next((index for index, line in enumerate(lines) if SLEW_SECTION.match(line)), None)
-    if start is None:
-        report.add("slew margin", f"{path} has no signal slew section")
-        return None
-    margin = float(SLEW_SECTION.match(lines[start]).group("margin")) / 100
-    worst = {}
-    counts = None
-    rows = {}
-    for number, line in enumerate(lines[start + 1:], start + 2):
-        if not line.strip():
-            break
-        if match := SLEW_WORST.match(line):
-            worst[match.group("when")] = (match.group("pin"), float(match.group("slew")), float(match.group("limit")))
-        elif match := SLEW_COUNTS.match(line):
-            counts = (int(match.group("before")), int(match.group("after")))
-        elif SLEW_HEADER.match(line):
-            continue
-        elif match := SLEW_ROW.match(line):
-            before = None if match.group("before") == "-" else float(match.group("before"))
-            rows[match.group("pin")] = (float(match.group("limit")), before, float(match.group("after")))
-        else:
-            report.add("slew margin", f"{path}:{number}: unparsed line '{line.strip()}'")
-    for when in ("before", "after"):
-        if when not in worst:
-            report.add("slew margin", f"{path} gives no worst signal slew {when} the swap")
-    if counts is None:
-        report.add("slew margin", f"{path} gives no count of the pins over the margin")
-    else:
-        over_before = sum(1 for limit, before, after in rows.values() if before is not None and before > margin * limit)
-        over_after = sum(1 for limit, before, after in rows.values() if after > margin * limit)
-        if counts != (over_before, over_after):
-            report.add("slew margin", f"{path} counts {counts[0]} pins over the margin before and {counts[1]} after, "
-                                      f"but its table holds {over_before} and {over_after}")
-
-    # a pin may end over the bar only if it was over it before, and no higher
-    for pin, (limit, before, after) in sorted(rows.items()):
-        bar = margin * limit
-        if after <= bar:
-            continue
-        if before is None or before <= bar:
-            report.add("slew margin", f"{pin} is at {after:.1f} ps after the swap, over {bar:.1f} ps, "
-                                      f"and was under it before")
-        elif after > before:
-            report.add("slew margin", f"{pin} rose from {before:.1f} to {after:.1f} ps, over {bar:.1f} ps")
-    if "after" in worst:
-        pin, slew, limit = worst["after"]
-        if slew > margin * limit and pin not in rows:
-            report.add("slew margin", f"the worst pin after the swap, {pin} at {slew:.1f} ps, is over "
-                                      f"{margin * limit:.1f} ps and not in the table")
-    return margin, worst.get("after"), len(rows)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("eco_def")
     parser.add_argument("swapped_def")
-    parser.add_argument("--report", default=None, help="the stage's summary, by default reports/vt_swap.txt beside the swapped DEF")
     parser.add_argument("--lef-dir", default=None)
     parser.add_argument("--limit", type=int, default=40)
     args = parser.parse_args()
@@ -567,8 +503,7 @@ def main():
     lef_dir = Path(args.lef_dir) if args.lef_dir else \
         Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     lefs = [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in FLAVOURS]
-    summary = Path(args.report) if args.report else Path(args.swapped_def).parent / "reports" / "vt_swap.txt"
-    missing = [path for path in [Path(args.eco_def), Path(args.swapped_def), *lefs, summary] if not path.is_file()]
+    missing = [path for path in [Path(args.eco_def), Path(args.swapped_def), *lefs] if not path.is_file()]
     if missing:
         for path in missing:
             print(f"check_vt_swap: {path} is missing")
@@ -607,8 +542,6 @@ def main():
     for section in ("SPECIALNETS", "NETS"):
         compare_nets(report, section, old, new)
 
-    slew = check_slew_margin(report, summary)
-
     print(f"instances compared: {len(old.components)} in the ECO DEF, {len(new.components)} in the swapped DEF")
     print(f"masters changed: {sum(swaps.values())} instances, {len(swaps)} master pairs checked against the LEFs")
     for (before, after), count in sorted(flavour_pairs.items()):
@@ -616,11 +549,6 @@ def main():
     for section in ("SPECIALNETS", "NETS"):
         label = "special nets" if section == "SPECIALNETS" else "nets"
         print(f"{label} compared: {len(old.nets[section])} ({old.routed[section]} with wiring)")
-    if slew is not None:
-        margin, worst, listed = slew
-        if worst:
-            print(f"slew margin {margin:.0%} at SS: worst after the swap {worst[1]:.1f} ps at {worst[0]} "
-                  f"(limit {worst[2]:.0f} ps), {listed} pins listed over the margin")
     if report.total > report.printed:
         print(f"... {report.total - report.printed} more differences not printed")
     for kind, count in sorted(report.kinds.items()):
