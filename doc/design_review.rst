@@ -253,8 +253,8 @@ Items found by reading the release 1.3 hand-off (the README, the records of
 runs r46 and r47, the specification's Power and Clock tree sections, the
 RTL, ``flow/vt_swap.tcl`` and ``flow/eco.tcl``), and by reading the plan for
 release 1.4's clock gates once for failures where its parts meet (G1 to
-G5). Release 1.4 is deferred: the fixes of C1, C5, G1 and G3 are on its line
-at commit 2f01b3a and not on main, while those of C2 to C4 are on main.
+G5). Release 1.4 is deferred: the fixes of C1 and C3 to C5, G1 and G3 are on
+its line at commit 2f01b3a and not on main, while that of C2 is on main.
 
 .. list-table::
    :header-rows: 1

@@ -967,13 +967,9 @@ insertion and skew. Registers, hold buffers and all other cells may swap.
    * - Order
      - most setup slack through the cell first, straight to RVT in batches, then SLVT to LVT, then one cell at a time until no cell qualifies
    * - A single swap stands
-     - no signal pin on the cell's nets rises over its slew bar, and every pin whose paths it can change (the cell's own, the drivers of its inputs, and for a register the registers on its clock net) keeps 20 ps of setup, and keeps its hold slack or at least the worst hold of any corner before the swap
-   * - Signal slew at SS
-     - every signal pin at most 90% of its Liberty limit (288 ps at 320 ps), or, where a pin was above that before the swap, not above its value before
+     - every pin whose paths it can change (the cell's own, the drivers of its inputs, and for a register the registers on its clock net) keeps 20 ps of setup, and keeps its hold slack or at least the worst hold of any corner before the swap
    * - A miss after a batch
-     - the swaps on the path are taken back (for hold, also those on its nets and clock nets); for slew, the nearest swapped driver of the pin's net, else a driver of its inputs, else a load on the net
-   * - Later single passes
-     - a cell is tried again only where its recorded miss, shifted by its own swap's effect there, would now pass
+     - the swaps on the path are taken back (for hold, also those on its nets and clock nets); where none of those was swapped, the drivers of the other inputs of the path's cells
 
 The stage then reads setup at SS in each sign-off mode in a session of its
 own and fails under 20 ps. It writes its swap list (``reports/vt_swap.tsv``)

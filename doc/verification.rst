@@ -112,8 +112,8 @@ pairs kept in its case folders.
      - each ECO round either passed its database on unchanged (with no router marker in it) or, after its route, held at least one wire as fixed, left no router marker and changed the wire of no net outside its own list; a missing report or an unread line also fails
      - ``eco_other_nets``: three nets reported as moved by the router in the first round that routed, in a copy of the two round reports
    * - ``check_vt_swap.py`` (``check_vt_swap``)
-     - the stage's summary: no signal pin at SS above 90% of its Liberty slew limit unless it was before the swap, and then not higher; and the threshold-voltage swap against the ECO's DEF: the same instances, each in the same place and orientation, the same wiring and connections of every net, the same header items, and every changed master a twin of its old one in another flavour with the same size, pins, pin shapes and obstructions (the flavour's own implant aside) in the platform's LEFs; a missing file or master, or an unread line or section, also fails
-     - ``vt_swap_bad``: six small DEF pairs cut from release 1.2's final DEF, each with one fault (a moved cell, a flipped cell, a changed wire, a removed cell, INVx1 to INVx2, NAND2x1 to NOR2x1); ``vt_swap_good`` passes. ``vt_swap_margin``: five stage summaries that break the slew margin of 90% at SS (a pin over the bar, a pin that rose, a pin over the bar left out of the list, a miscounted list, and release 1.3's own summary, which has no slew section). ``scripts/test_check_vt_swap.sh`` runs all seven pairs and the five summaries in ``make ci``
+     - the threshold-voltage swap against the ECO's DEF: the same instances, each in the same place and orientation, the same wiring and connections of every net, the same header items, and every changed master a twin of its old one in another flavour with the same size, pins, pin shapes and obstructions (the flavour's own implant aside) in the platform's LEFs; a missing file or master, or an unread line or section, also fails
+     - ``vt_swap_bad``: six small DEF pairs cut from release 1.2's final DEF, each with one fault (a moved cell, a flipped cell, a changed wire, a removed cell, INVx1 to INVx2, NAND2x1 to NOR2x1); ``vt_swap_good`` passes. ``scripts/test_check_vt_swap.sh`` runs all seven pairs in ``make ci``
 
 In CI the floorplan check runs on the globally placed database with
 ``--before-stitch``, which reports the chains as not judged, because they are

@@ -50,7 +50,6 @@ Closed: the specification, interface, microarchitecture and test plan (`doc/`), 
 Open:
 
 - Release 1.4 (the clock gates) is deferred and not on main (commit 2f01b3a; see "Release 1.4, deferred"): its candidate r50 failed the tree's limits and the event-window power target, and missed the leakage target of 1.235 mW (1.288 mW). A next attempt needs the stream queue mend on its RTL, a tree change for gated branches (a lane gate driving its leaves without a BUFx24 of its own, no delay buffers on the free clock, and copies of a buffer that a gate drives where its sinks spread over 60 um) and a keep on the step-valid copies in synthesis.
-- Main's swap stage now keeps the 90% slew margin (r50: 283.9 ps) and no longer retries every cell after a take-back (passes after the first: 7 s in r50); release 1.3's figures below predate it.
 - The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW (r47), against 2.237 mW. What kept each kind of cell from RVT (`flow/vt_kept.tcl` on r47's build and its power report; setup slack is the worst path through the cell at SS, TT or FF):
 
   | Kind | Cells kept LVT / SLVT | Their leakage at SS | Under 30 ps of setup through the cell | Held back by |
@@ -79,7 +78,7 @@ Open:
 
 ## Release 1.4, deferred
 
-Release 1.4 gates the clocks of the free-running registers in the RTL and rebuilds the block on release 1.3's outline, floorplan and constraints. Its RTL, slot stage, tree stage and records are at commit 2f01b3a; main returned to release 1.3's RTL, tree stage and slot stage at 1335d51, kept the swap stage's slew margin and the event-window power script, and carries the stream queue mend, which release 1.4's RTL lacks. Run r50 (`runs/r50_candidate_1_4.rst`) built 2f01b3a's flow from an empty build folder at 8 threads and gave SIGNOFF FAIL with 27 groups passed; `clocks` failed on four register clock pins of the weight fetch at 67.1 ps at TT (limit 60 ps), and its own clock-pin report reads 11 tree buffer inputs over the 100 ps clock-path limit at SS (worst 120.2 ps), all under a buffer that a clock gate drives.
+Release 1.4 gates the clocks of the free-running registers in the RTL and rebuilds the block on release 1.3's outline, floorplan and constraints. Its RTL, slot stage, tree stage and records are at commit 2f01b3a; main returned to release 1.3's RTL, tree stage, slot stage (1335d51) and swap stage (see "Release 1.3.1"), kept the event-window power script, and carries the stream queue mend, which release 1.4's RTL lacks. Run r50 (`runs/r50_candidate_1_4.rst`) built 2f01b3a's flow from an empty build folder at 8 threads and gave SIGNOFF FAIL with 27 groups passed; `clocks` failed on four register clock pins of the weight fetch at 67.1 ps at TT (limit 60 ps), and its own clock-pin report reads 11 tree buffer inputs over the 100 ps clock-path limit at SS (worst 120.2 ps), all under a buffer that a clock gate drives.
 
 | Figure at SS unless named | r50 | Release 1.3 (r47) | Target of the job |
 |---|---|---|---|
