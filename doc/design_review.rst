@@ -86,7 +86,7 @@ Second review
    * - S3. With skewed streams one building copy receives barrel stubs of event k+1 and endcap stubs of event k.
      - serious
      - Each stream has its own queue and its own half of the nodes (barrel 0 to 7, endcap 8 to 15), so the early stream's next event waits in its queue. A ``last`` that waits for its verdict has left the queue, so the whole next event fits in it.
-     - ``test=pairing``: ``pairing_skew`` (skewed streams, the early stream's next event spread over about 290 cycles) and ``pairing_early_next`` (its eight kept stubs right after the early ``last``, with the other ``last`` up to 64 cycles away)
+     - ``test=pairing``: ``pairing_skew`` (skewed streams, the early stream's next event spread over about 290 cycles) and ``pairing_early_next`` (its eight kept stubs right after the early ``last``, with the other ``last`` up to 64 cycles away); release 1.3.1's sign-off, run r51, with the locked bench
    * - S4. A reset asserting asynchronously within the setup time of the SRAM control registers lets a write land at a mixed address. A fabric reset alone clears the handshake data the core still uses.
      - serious
      - Each reset is distributed from a plain flip-flop after its synchronizer, so it also asserts on a clock edge. The handshake's address and data registers have no reset and hold through a fabric reset.

@@ -14,19 +14,20 @@ interface description, and the function in the specification.
 the GDS and the routed database, and ``scripts/pin_table.py`` checks the pin
 order against the abstract.
 
-Release 1.3 is commit 64ddaa1. It keeps the RTL, outline, floorplan,
-placement, pins and constraints of release 1.2 (commit 2c0d3c3), and swaps
-the cells off the clock trees to a slower threshold-voltage flavour where
-timing allows: 72,176 cells are RVT, 6,620 LVT and 966 SLVT, and the clock
-trees keep their LVT and SLVT cells. The upper tree nets are routed at the
-default wire rule. The timing models change with the swap and the tree's
-routing; the abstract adds the RVT implant layers to its obstructions and is
-otherwise release 1.2's. Its views were written by run r46 (main's candidate
-flow from an empty build folder) and are committed in ``views/`` (the
-abstract, and the late and early timing models at SS, TT and FF); run r47
-rebuilt them from a clean checkout of 64ddaa1, and run r48 passed the release
-bars on its build. Releases 1.2, 1.1 (commit 20348ca) and 1.0 (commit
-4b4c84d) keep their views in their own commits.
+Release 1.3.1 is commit 096e05b. It is release 1.3's design (commit
+64ddaa1) with one RTL change, the mend of the stream queue in the node
+builder, laid out again from an empty build folder on release 1.3's outline,
+floorplan, pins and constraints, with release 1.3's flow and mends to its
+ECO and swap stages (run r51's record). The cells off the
+clock trees are swapped to a slower threshold-voltage flavour where timing
+allows: 71,976 cells are RVT, 6,731 LVT and 1,201 SLVT, and the clock trees
+keep their LVT and SLVT cells; the tree nets are routed at the default wire
+rule. The abstract equals release 1.3's byte for byte; the timing models are
+new. The views were written by run r51 and are committed in ``views/`` (the
+abstract, and the late and early timing models at SS, TT and FF); r51's
+sign-off rebuilt them and found them equal, and run r53 passed the release
+bars on its build. Releases 1.3 (commit 64ddaa1), 1.2 (2c0d3c3), 1.1
+(20348ca) and 1.0 (4b4c84d) keep their views in their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +95,8 @@ Every figure that comes from a run is given here once, with its run. The
 other sections refer to this table. Timing, power and IR drop rest on the
 typical-only fakeram7 views, so they are estimates.
 
-The figures are release 1.3's, run r47, whose views are those of commit
-64ddaa1. Release 1.2's figures are those of its commit (run r37).
+The figures are release 1.3.1's, run r51, whose views are those of commit
+096e05b. Release 1.3's figures are those of its commit (run r47).
 
 .. list-table::
    :header-rows: 1
@@ -107,44 +108,44 @@ The figures are release 1.3's, run r47, whose views are those of commit
      - 229.500 x 114.750 um (frozen at the RTL freeze)
      - specification
    * - power on the workload at SS
-     - 42.2 mW, of which 32.0 mW are the SRAMs (15.0 mW fixed figures on top of 17.0 mW from their views), 4.14 mW the clock network, 3.78 mW the registers, 2.26 mW other logic and 1.21 mW leakage (0.77 mW of it the SRAMs', 0.16 mW the clock network's); release 1.2: 43.7 mW, 2.24 mW leakage
-     - r47
+     - 42.1 mW, of which 32.0 mW are the SRAMs (15.0 mW fixed figures on top of 17.0 mW from their views), 4.01 mW the clock network, 3.76 mW the registers, 2.30 mW other logic and 1.22 mW leakage (0.77 mW of it the SRAMs', 0.15 mW the clock network's); release 1.3: 42.2 mW, 1.21 mW leakage
+     - r51
    * - supply current at SS, 0.63 V
      - 67 mA an engine, 0.94 A for fourteen
-     - from the r47 power
+     - from the r51 power
    * - block's own static IR drop
      - 1.87% (11.8 mV) on VDD, 1.76% (11.1 mV) on VSS, with every M9 pin shape of a rail as a source
-     - r47
+     - r51
    * - ``core_clk`` insertion, SS
-     - 271.0 to 396.4 ps
-     - read-back of the r47 views
+     - 271.5 to 379.4 ps
+     - read-back of the r51 views
    * - ``core_clk`` insertion, TT
-     - 208.9 to 316.3 ps
-     - read-back of the r47 views
+     - 211.7 to 299.7 ps
+     - read-back of the r51 views
    * - ``core_clk`` insertion, FF
-     - 174.5 to 270.3 ps
-     - read-back of the r47 views
+     - 177.5 to 255.3 ps
+     - read-back of the r51 views
    * - ``fab_clk`` insertion, SS
-     - 168.8 to 197.9 ps
-     - read-back of the r47 views
+     - 152.3 to 184.8 ps
+     - read-back of the r51 views
    * - ``fab_clk`` insertion, TT
-     - 130.7 to 160.6 ps
-     - read-back of the r47 views
+     - 116.6 to 148.8 ps
+     - read-back of the r51 views
    * - ``fab_clk`` insertion, FF
-     - 109.2 to 139.4 ps
-     - read-back of the r47 views
+     - 96.8 to 128.5 ps
+     - read-back of the r51 views
    * - clock pin capacitance
-     - ``core_clk`` 2.83 fF at SS, 3.01 fF at TT, 3.29 fF at FF; ``fab_clk`` 2.57 fF at SS, 2.75 fF at TT, 3.03 fF at FF (one root buffer input each)
-     - read-back of the r47 views
+     - ``core_clk`` 2.86 fF at SS, 3.05 fF at TT, 3.32 fF at FF; ``fab_clk`` 2.59 fF at SS, 2.77 fF at TT, 3.05 fF at FF (one root buffer input each)
+     - read-back of the r51 views
    * - models against the routed database
-     - every output figure lies 0.25 to 1.87 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
-     - read-back of the r47 views
+     - every output figure lies 0.19 to 1.99 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps
+     - read-back of the r51 views
    * - timing inside the block
-     - signed off: setup +20.0 ps at SS, hold +8.9 ps at FF, register clock-pin slew 52.0 ps at TT against the limit of 60 ps, every clock-tree pin at most 85.9 ps against the clock-path limit of 100 ps, port skew 37.9 ps against 49.9 ps
-     - r47
+     - signed off: setup +20.0 ps at SS, hold +8.2 ps at FF, register clock-pin slew 40.4 ps at TT against the limit of 60 ps, every clock-tree pin at most 98.1 ps against the clock-path limit of 100 ps, port skew 36.0 ps against 49.9 ps
+     - r51
    * - routing
-     - 0 router markers, LVS clean, DRC clean on the 164 of the die's 276 windows that five draws of the deck judged
-     - r47, and DRC draws with ``--seed`` 1 to 4 and the sign-off's own draw on r46's build, whose GDS equals r47's but for its dates
+     - 0 router markers, LVS clean, DRC clean on the 163 of the die's 276 windows that five draws of the deck judged
+     - r51, and DRC draws with ``--seed`` 1 to 4 on r51's build
 
 Placement
 =========
@@ -281,7 +282,7 @@ The block has 16 scan chains of SDFHx1 flip-flops, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` both high. Chain 15 holds the ``fab_clk``
 flip-flops and shifts on ``fab_clk``, the others shift on ``core_clk``.
 SDFHx1 has only an inverted output, so a chain with an odd number of
-flip-flops returns its input inverted. The lengths below are those of run r47
+flip-flops returns its input inverted. The lengths below are those of run r51
 (``build/flow/reports/chains.txt``).
 
 .. list-table::
@@ -291,11 +292,11 @@ flip-flops returns its input inverted. The lengths below are those of run r47
      - Clock
      - Flip-flops each
      - Output
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``core_clk``
      - 750
      - as shifted in
-   * - 4, 9, 14
+   * - 2, 5, 8, 11, 14
      - ``core_clk``
      - 751
      - inverted
@@ -341,10 +342,10 @@ fails on that pin.
 What the chip must check
 ========================
 
-The views are taken from the signed-off block of run r47. The chip must
+The views are taken from the signed-off block of run r51. The chip must
 still time the block flat with ``gnf_engine.v`` and its SPEF at least once,
 since hold inside a block can read a few picoseconds worse in flat timing
-than alone, and the block keeps 8.9 ps of hold at FF.
+than alone, and the block keeps 8.2 ps of hold at FF.
 
 * Keep the load on each output pin within its maximum capacitance of 40 fF,
   the range in which the tables bound the block.

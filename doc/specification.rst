@@ -573,7 +573,7 @@ Clock tree
 ----------
 
 Both trees start at their pins on the north edge (``core_clk`` at x = 166.3
-um, ``fab_clk`` at x = 163.0 um). The ``core_clk`` tree drives 11,257
+um, ``fab_clk`` at x = 163.0 um). The ``core_clk`` tree drives 11,259
 registers, the six SRAM clock pins and 100 clock gates over a core of 225 x
 113 um. The ``fab_clk`` tree drives 95 registers and one clock gate of the
 AHB slave along the north edge. ``flow/cts.tcl`` builds the tree from the levels below, and finds each
@@ -714,6 +714,15 @@ and the register clock pins 52.0 ps at TT. The 80 ps target at SS is then
 missed on 18 buffer inputs instead of eight, all between 80.2 and 85.9 ps:
 node-file leaf parents behind the group gates, the sorter's result gate and
 the upper buffers of the ``fab_clk`` register tree.
+
+Release 1.3.1 (run r51) builds the same plan on a new placement. Every pin
+is inside the limit at every corner in both modes, and the register clock
+pins read 40.4 ps at TT. The worst pin is 98.1, 95.2 and 95.9 ps at SS, TT
+and FF, the input of a buffer under the sequencer's event gate, 1.9 ps
+under the limit at SS. The 80 ps target at SS is missed on 10 buffer inputs:
+four under the sequencer's event gate (82.5 to 98.1 ps), a leaf under the
+sorter's result gate (96.9 ps) and five node-file leaf parents behind the
+group gates (80.5 to 87.7 ps).
 
 Skew
 ~~~~
@@ -982,44 +991,57 @@ removed. The clock-pin tables are read after the swap.
 Release 1.3 (run r47, a clean ``make signoff`` of commit 64ddaa1) swapped
 68,455 LVT and 3,721 SLVT cells to RVT and 713 SLVT cells to LVT, and left
 966 SLVT cells (1.2%). Run r46, main's candidate built before it, gave the
-same database.
+same database. Release 1.3.1 (run r51, commit 096e05b) swapped 68,079 LVT
+and 3,897 SLVT cells to RVT and 797 SLVT cells to LVT, and left 1,201 SLVT
+cells (1.5%).
 
-.. list-table:: Power at SS, releases 1.2 and 1.3
+.. list-table:: Power at SS, releases 1.2, 1.3 and 1.3.1
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (r37)
      - Release 1.3 (r47)
+     - Release 1.3.1 (r51)
    * - total on the workload
      - 43.73 mW
      - 42.20 mW
+     - 42.11 mW
    * - SRAMs (views and fixed figures)
      - 32.02 mW
+     - 32.01 mW
      - 32.01 mW
    * - registers
      - 4.21 mW
      - 3.78 mW
+     - 3.76 mW
    * - clock network (tree buffers, dummy loads and gates)
      - 4.08 mW
      - 4.14 mW
+     - 4.01 mW
    * - hold buffers
      - 0.03 mW
      - 0.01 mW
+     - 0.02 mW
    * - other combinational cells
      - 3.38 mW
      - 2.26 mW
+     - 2.30 mW
    * - leakage
      - 2.237 mW
      - 1.213 mW
+     - 1.222 mW
    * - of it SRAMs and clock network, which keep their flavour
      - 0.935 mW
      - 0.935 mW
+     - 0.925 mW
    * - of it registers, hold buffers and other logic
      - 1.301 mW
      - 0.278 mW
+     - 0.298 mW
    * - leakage of the standard cells by flavour
      - LVT 1.098, SLVT 0.365 mW
      - RVT 0.132, LVT 0.228, SLVT 0.079 mW
+     - RVT 0.132, LVT 0.218, SLVT 0.099 mW
 
 The leakage target is missed. Half of release 1.2's leakage leaves 0.183 mW
 for the cells that may swap, and even with all of them in RVT the block would
@@ -1030,6 +1052,13 @@ on r47's build). The total fell by 1.53 mW, more than the 1.02 mW of leakage
 saved. Setup at TT and FF falls with the swap (r47: +158.0 and +225.8 ps in
 ``func``), as does setup in ``shift`` at SS (+92.6 ps), while hold rises at
 every corner.
+
+Release 1.3.1 (run r51) leaks 1.222 mW. Its 5,971 cells off the trees that
+kept LVT or SLVT leak 0.165 mW, and 5,427 of them have under 30 ps of setup
+slack through them (``flow/vt_kept.tcl`` on r51's build). With all of them
+in RVT the block would leak about 1.07 mW, an estimate that scales their
+leakage by the RVT to LVT and RVT to SLVT ratios of a DFFHQNx1 above (0.15
+and 0.024).
 
 Further savings
 ---------------

@@ -473,5 +473,25 @@ placement.
      - DRC (two draws) and LVS clean
      - 63.2% utilization
 
+   * - :doc:`r51_release_1_3_1`
+     - a4862e9, then 6800294, 763574c and 776427d for the ECO and swap stages, empty build folder; sign-off at 096e05b
+     - ``make views clock_pins gds final_report cts_report congestion``, restarted at the ECO and the swap stage; then ``make signoff SIGNOFF_ARGS=--record`` on its build: SIGNOFF PASS, own checks 10 of 10; worst tree pin 98.1 ps at SS; power 42.11 mW, leakage 1.222 mW
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 62.0% utilization
+
+   * - r53, in :doc:`r51_release_1_3_1`
+     - 096e05b, r51's build
+     - ``signoff run --release``: SIGNOFF PASS under the release bars, 30 groups, the record among them; 1,521 s
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.2 (FF)
+     - 0
+     - DRC and LVS clean
+     - 62.0% utilization
+
 Run r03 is the reference for the README's placed figures. The WNS of r02 and r03
 counts paths from the ``scan_en`` port, which the flow SDC leaves free.

@@ -4,77 +4,75 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 ![placed design](runs/placed.png)
 
-The picture shows the placed database of run r47, the release 1.3 build, drawn by `scripts/layout_image.py`: the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/r46_routed.png` shows the routed wires of release 1.3, and `runs/r46_clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates); run r46 drew both and r47 drew them again byte for byte. Release 1.2's are `runs/routed.png` and `runs/clock_slew_TT.png` (r37). The placement is that of releases 1.0 to 1.2, and the placed picture, first committed from r19, was drawn again byte for byte (`make image` in r47's clone after r48).
+The picture shows the placed database of run r51, the release 1.3.1 build, drawn by `scripts/layout_image.py` (`make image` in r51's clone): the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/r51_routed.png` shows the routed wires of release 1.3.1, and `runs/r51_clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates), both drawn by r51. Release 1.3's are `runs/r46_routed.png` and `runs/r46_clock_slew_TT.png`, release 1.2's `runs/routed.png` and `runs/clock_slew_TT.png` (r37). The mended RTL gave a new synthesis and so a new placement; the placed picture of releases 1.0 to 1.3 is `runs/placed.png` at commit 64ddaa1.
 
-**Main carries release 1.3's design with the stream queue mended (commit a4862e9), and its layout run r51 is in progress; every figure of the targets table below is still release 1.3's.** A stream's `last` now leaves its queue at once and waits for its pairing verdict in a register of the node builder, so that an event waiting for its partner takes no queue room from the next one (test `pairing_early_next` in `test=pairing`). Release 1.4's clock gates are not on main: their RTL and flow are at commit 2f01b3a, and their candidate r50 failed the tree's slew limits (see "Release 1.4, deferred").
-
-**Release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3 keeps the RTL, outline, floorplan, placement and constraints of release 1.2 and changes two things (see "Release 1.3"): a threshold-voltage recovery stage after the ECO, which swaps cells off the clock trees to RVT, or SLVT to LVT, wherever every endpoint keeps 20 ps of setup at every corner, no corner's worst hold falls and no slew limit breaks, with an own check that the swap moved no cell and no wire; and the upper clock-tree nets at the default wire rule, since the double-spacing rule made detailed route five times slower. Run r47, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 64ddaa1 with an empty build folder, gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), and all ten own checks passed on its routed database, `check_vt_swap` and `check_views` among them, in 14,731 s (4.09 hours) at 8 threads. Run r48, `signoff run signoff/gnf_engine.toml --release` on r47's build, gave SIGNOFF PASS under the release bars. `signoff/pending` is empty. Leakage at SS is 1.213 mW against release 1.2's 2.237 mW, and total power 42.20 mW against 43.73 mW: the leakage target of half of release 1.2's (1.118 mW) is missed, and the total fell by more than the leakage saved, as the job asked (see Open). Setup at SS is +20.0 ps in `func` and hold is above release 1.2's at every corner; every clock-tree pin is inside 100 ps (worst 85.9 ps at SS), the register clock pins are within the tree's 57 ps target at TT (52.0 ps), and the port skew is 37.9 ps (limit 49.9 ps). The targets table and the release sections give the figures of the released commits.
+**Release 1.3.1 is commit 096e05b; release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3.1 is release 1.3's design with the stream queue mended (see "Release 1.3.1"): a stream's `last` leaves its queue at once and waits for its pairing verdict in a register of the node builder, so that an event that waits for its partner takes no queue room from the next one (test `pairing_early_next` in `test=pairing`, which fails on release 1.3's RTL). The outline, floorplan, constraints and the specification's limits are release 1.3's; the flow is release 1.3's with two mends to the ECO stage and one to the swap stage. Run r51 laid the design out from an empty build folder, and `make signoff SIGNOFF_ARGS=--record` on its build gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), with all ten own checks passed; run r53, `signoff run signoff/gnf_engine.toml --release` on r51's build, gave SIGNOFF PASS under the release bars. Run r52, the same `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b with an empty build folder, had not ended at this commit: its databases up to the clock tree equal r51's byte for byte, and its routed layout equals r51's (run r51's record). `signoff/pending` is empty. Setup at SS is +20.0 ps in `func`, hold is above release 1.2's at every corner, every clock-tree pin is inside 100 ps (worst 98.1 ps at SS), the register clock pins are within the tree's 57 ps target at TT (40.4 ps), and the port skew is 36.0 ps (limit 49.9 ps). Power at SS is 42.11 mW with 1.222 mW of leakage, against release 1.3's 42.20 and 1.213 mW; the leakage target of release 1.3 stays missed (see Open). Release 1.4's clock gates are not on main: their RTL and flow are at commit 2f01b3a, and their candidate r50 failed the tree's slew limits (see "Release 1.4, deferred").
 
 The RTL is frozen. Since the freeze it has changed on main once, at a4862e9, for the stream queue (reason: the failing test `pairing_early_next`); release 1.4's clock gates (48b9166) lifted the freeze on a line that main no longer carries. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
-Figures come from run r47 (commit 64ddaa1, release 1.3) unless named otherwise; release 1.2's (run r37) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
+Figures come from run r51 (commit 096e05b's design and views, release 1.3.1) unless named otherwise; release 1.3's (run r47) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF; the recovery stage keeps 20 ps at every corner | +20.0 ps at SS, +158.0 ps at TT, +225.8 ps at FF in `func` (+22.0, +221.2, +280.5); +92.6 ps at SS in `shift` (+217.9) | r47 |
-| Hold | 0 ps at SS, TT and FF; release 1.3 not below release 1.2 | +31.1 ps at SS, +17.3 ps at TT, +8.9 ps at FF, both modes (+24.1, +12.3, +6.2) | r47 |
-| Fabric clock | 4.0 ns | met | r47 |
-| Clock-path transition | 100 ps at every tree pin, SS, TT and FF, both modes; the tree's target 80 ps at SS | worst 85.9 / 82.5 / 84.8 ps at SS / TT / FF in both modes (94.6 / 93.0 / 95.7); 18 buffer inputs over the 80 ps target at SS, all under 86 ps (8, up to 94.6 ps) | r47, `make clock_pins` and own check `check_clock_transition` |
-| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 52.0 ps (50.2); clock gates 28.8 ps (23.3), SRAM clock pins 24.1 ps (24.4) | r47, `make clock_pins` |
-| Clock tree | | mean insertion 343.2 / 268.8 / 226.1 ps at SS / TT / FF (330.0 / 258.3 / 217.3), skew 89.9 ps (90.1), port skew 37.9 ps (31.1; limit 49.9 ps); 2,027 hold buffers (2,053); clock network 4.14 mW of the power (4.08) | r47 |
-| Signal slew and capacitance | Liberty limits | clean; worst slew 319.2 ps at SS against 320 (290.5) | r47 |
-| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then an ECO that rerouted only its own 74 nets, and 2 in its second round); the swap moved no wire | r47, own checks `check_eco` and `check_vt_swap` |
-| Timing models | bound the routed block at SS, TT and FF | late and early model per corner, with the swapped cells' arcs; the read-back passes: every output figure lies 0.25 to 1.87 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r47, own check `check_views` |
-| DRC, LVS | clean | DRC clean on 164 of the die's 276 windows (59.4%): the deck judges a sample of 56 windows in each run, and r47's draw and four more (`--seed` 1 to 4, on r46's build, whose GDS equals r47's but for its dates) judged 164 together; LVS clean | r47, r46 draws |
-| Antenna | | the kit has no antenna rules | r47 |
-| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r47 |
-| Power | judged at SS on the workload; lower than release 1.2's by at least the leakage saved | 42.20 mW (43.73), 1.53 mW lower for 1.02 mW of leakage saved: SRAMs 32.01 mW (32.02; 15.0 mW fixed figures, 17.01 from their views), registers 3.78 mW (4.21), clock network 4.14 mW (4.08), hold buffers 0.01 mW (0.03), other logic 2.26 mW (3.38); internal 22.86 mW, switching 3.13 mW | r47 |
-| Leakage at SS | at most half of release 1.2's, 1.118 mW | 1.213 mW (2.237), missed: SRAMs 0.773 (0.773), clock network 0.162 (0.162), registers 0.062 (0.278), other logic 0.214 (1.003), hold buffers 0.003 (0.020); by flavour of the standard cells RVT 0.132, LVT 0.228, SLVT 0.079 mW (LVT 1.098, SLVT 0.365) | r47 |
-| Event interval | at most 350 cycles | 350 | r47, bench `test=workload` |
-| Latency | at most 400 cycles | 379 | r47, bench `test=latency` |
-| Cells | about 50,000, ceiling 100,000 | 76,217 after synthesis, 79,762 routed (80,141) | r47 |
-| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.8% at floorplan, 62.2% routed (62.4%); die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r47 |
-| SLVT share | at most 25% of cells; release 1.3 not above release 1.2 | 1.21% of routed cells (6.82%); 72,176 cells RVT (none) | r47, own check `check_slvt` |
-| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r47 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r47 |
-| Mutants | 85% of all, 70% of control | 96.7% of all, 95.0% of control; two survivors have written reasons (test plan) | r47 |
-| Scan chains | 16, chain 15 on fab_clk | 16 chains; the shift simulation passes on all of them on the routed netlist | r47 |
-| Clean release run | within 4 hours at 8 threads (the job's aim) | 4.09 h, 14,731 s (5.82 h); detailed route 1,990 s (9,408 s); swap stage 3,434 s | r47 |
+| Compute clock, setup | 0.998 ns, both modes, SS, TT, FF; the recovery stage keeps 20 ps at every corner | +20.0 ps at SS, +154.9 ps at TT, +231.8 ps at FF in `func` (+20.0, +158.0, +225.8); +174.0 ps at SS in `shift` (+92.6) | r51 |
+| Hold | 0 ps at SS, TT and FF; not below release 1.2's (+24.1, +12.3, +6.2) | +31.5 ps at SS, +18.2 ps at TT, +8.2 ps at FF, both modes (+31.1, +17.3, +8.9) | r51 |
+| Fabric clock | 4.0 ns | met | r51 |
+| Clock-path transition | 100 ps at every tree pin, SS, TT and FF, both modes; the tree's target 80 ps at SS | worst 98.1 / 95.2 / 95.9 ps at SS / TT / FF in both modes (85.9 / 82.5 / 84.8), a buffer input of the sequencer's event-gate branch; 10 buffer inputs over the 80 ps target at SS, up to 98.1 ps (18, up to 85.9 ps) | r51, `make clock_pins` and own check `check_clock_transition` |
+| Clock-pin slew | 60 ps at TT at the register clock pins; the tree's target 57 ps | 40.4 ps (52.0); clock gates 24.8 ps (28.8), SRAM clock pins 24.4 ps (24.1) | r51, `make clock_pins` |
+| Clock tree | | mean insertion 345.2 / 269.1 / 225.4 ps at SS / TT / FF (343.2 / 268.8 / 226.1), skew 94.3 ps (89.9), port skew 36.0 ps (37.9; limit 49.9 ps); 2,606 hold buffers (2,027); clock network 4.01 mW of the power (4.14) | r51 |
+| Signal slew and capacitance | Liberty limits | clean; worst slew 309.0 ps at SS against 320 (319.2) | r51 |
+| Routing | signals M2 to M7, M8 and M9 for power only | 0 router markers (detailed route, then an ECO that rerouted only its own 50 nets, whose second round passed the database on unchanged); the swap moved no wire | r51, own checks `check_eco` and `check_vt_swap` |
+| Timing models | bound the routed block at SS, TT and FF | late and early model per corner, with the swapped cells' arcs; the read-back passes: every output figure lies 0.19 to 1.99 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps | r51, own check `check_views` |
+| DRC, LVS | clean | DRC clean on 163 of the die's 276 windows (59.1%): the deck judges a sample of 56 windows in each run, and r51's draw and four more (`--seed` 1 to 4, on r51's build) judged 163 together; LVS clean | r51, four draws |
+| Antenna | | the kit has no antenna rules | r51 |
+| Static IR drop | under 3% per rail | 1.87% (11.8 mV) | r51 |
+| Power | judged at SS on the workload; lower than release 1.2's (43.73 mW) by at least the leakage saved | 42.11 mW (42.20), 1.62 mW under release 1.2's for 1.02 mW of leakage saved: SRAMs 32.01 mW (32.01; 15.0 mW fixed figures, 17.01 from their views), registers 3.76 mW (3.78), clock network 4.01 mW (4.14), hold buffers 0.02 mW (0.01), other logic 2.30 mW (2.26); internal 22.78 mW, switching 3.10 mW | r51 |
+| Leakage at SS | at most half of release 1.2's, 1.118 mW | 1.222 mW (1.213), missed: SRAMs 0.773 (0.773), clock network 0.152 (0.162), registers 0.057 (0.062), other logic 0.237 (0.214), hold buffers 0.004 (0.003); by flavour of the standard cells RVT 0.132 (0.132), LVT 0.218 (0.228), SLVT 0.099 mW (0.079) | r51 |
+| Event interval | at most 350 cycles | 350 | r51, bench `test=workload` |
+| Latency | at most 400 cycles | 379 | r51, bench `test=latency` |
+| Cells | about 50,000, ceiling 100,000 | 75,827 after synthesis, 79,908 routed (76,217, 79,762) | r51 |
+| Starting utilization and outline | 56%, 2:1 landscape, frozen at the RTL freeze | 55.5% at floorplan (55.8%), 62.0% routed (62.2%); die 229.50 x 114.75 um (26,335 um2), core 225.18 x 112.59 um | r51 |
+| SLVT share | at most 25% of cells; not above release 1.2's 6.82% | 1.50% of routed cells (1.21%); 71,976 cells RVT (72,176) | r51, own check `check_slvt` |
+| Bit-slice registers | within 1 um of their slots | 5,384 registers (lanes, node file, gather selects), worst 0.000 um after placement and after routing | r51 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r51 |
+| Mutants | 85% of all, 70% of control | 96.7% of all, 90.0% of control (95.0%); three survivors have written reasons (test plan) | r51 |
+| Scan chains | 16, chain 15 on fab_clk | 16 chains over 11,344 flip-flops; the shift simulation passes on all of them on the routed netlist | r51 |
+| Clean release run | within 4 hours at 8 threads (release 1.3's aim) | not yet measured: r52, the clean rebuild of 096e05b, had not ended at this commit; r51, restarted after each mend of a stage, spent 14,288 s in the passes that finished (r47: 14,731 s) | r51, r52 |
 
 ## Closed and open
 
-Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the testbench with coverage and mutants in CI (locked since release 1.3's job), the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target, every net at the default wire rule since release 1.3), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the threshold-voltage recovery stage that moves no cell and no wire, with its own check, the power read by kind (`flow/power_kinds.tcl`, `scripts/power_breakdown.py`, specification, Power), the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` from a clean checkout with SIGNOFF PASS (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2, r47 for release 1.3), releases 1.0 (r21), 1.1 (r25), 1.2 (r38) and 1.3 (r48), the cause of release 1.2's long route (runs r40 to r42) and its fix, and CI.
+Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the stream queue mend with its test `pairing_early_next`, the testbench with coverage and mutants in CI (locked since release 1.3's job), the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target, every net at the default wire rule since release 1.3), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the threshold-voltage recovery stage that moves no cell and no wire, with its own check, the power read by kind (`flow/power_kinds.tcl`, `scripts/power_breakdown.py`, specification, Power), the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` with SIGNOFF PASS from a clean checkout (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2, r47 for release 1.3) and, for release 1.3.1, on r51's build (the rebuild from a clean checkout, r52, had not ended at this commit), releases 1.0 (r21), 1.1 (r25), 1.2 (r38), 1.3 (r48) and 1.3.1 (r53), the cause of release 1.2's long route (runs r40 to r42) and its fix, and CI.
 
 Open:
 
 - Release 1.4 (the clock gates) is deferred and not on main (commit 2f01b3a; see "Release 1.4, deferred"): its candidate r50 failed the tree's limits and the event-window power target, and missed the leakage target of 1.235 mW (1.288 mW). A next attempt needs the stream queue mend on its RTL, a tree change for gated branches (a lane gate driving its leaves without a BUFx24 of its own, no delay buffers on the free clock, and copies of a buffer that a gate drives where its sinks spread over 60 um) and a keep on the step-valid copies in synthesis.
-- The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.213 mW (r47), against 2.237 mW. What kept each kind of cell from RVT (`flow/vt_kept.tcl` on r47's build and its power report; setup slack is the worst path through the cell at SS, TT or FF):
+- The leakage target of release 1.3, half of release 1.2's (1.118 mW at SS), is missed: 1.222 mW in release 1.3.1 (r51) and 1.213 mW in release 1.3 (r47), against 2.237 mW. What kept each kind of cell from RVT (`flow/vt_kept.tcl` on r51's build and its power report; setup slack is the worst path through the cell at SS, TT or FF):
 
   | Kind | Cells kept LVT / SLVT | Their leakage at SS | Under 30 ps of setup through the cell | Held back by |
   |---|---|---|---|---|
   | SRAMs | 6 | 0.773 mW | | no other flavour |
-  | clock tree (buffers, gates, dummy loads) | 1,883 / 58 | 0.162 mW | 302 | the stage's rule: the flavour sets insertion and skew |
-  | other logic | 3,609 / 908 | 0.120 mW | 4,092 | the 20 ps setup margin |
-  | registers | 1,106 / 0 | 0.026 mW | 618 | the setup margin; the other 488 by the paths of the registers on the same clock net (whose clock arrival moves with the pin's load), by hold or by a slew limit, which the stage does not tell apart |
-  | hold buffers | 10 / 0 | 0.0001 mW | 10 | the setup margin |
+  | clock tree (buffers, gates, dummy loads) | 1,904 / 45 | 0.152 mW | 306 | the stage's rule: the flavour sets insertion and skew |
+  | other logic | 3,945 / 1,156 | 0.145 mW | 4,813 | the 20 ps setup margin |
+  | registers | 868 / 0 | 0.020 mW | 614 | the setup margin; the other 254 by the paths of the registers on the same clock net (whose clock arrival moves with the pin's load), by hold or by a slew limit, which the stage does not tell apart |
+  | hold buffers | 2 / 0 | 0.00002 mW | 0 | setup, hold or a slew limit, which the stage does not tell apart |
 
-  Even with every cell off the tree in RVT, the block would leak about 1.08 mW. Lower leakage needs cells off the trees with more setup slack at SS (the RTL is frozen, so a later job's synthesis or repair), an RVT clock tree judged against the tree's slew and skew targets, or SRAM views with a lower leakage.
-- The tree's 80 ps target at SS is missed on 18 buffer inputs, all between 80.2 and 85.9 ps (release 1.2: eight, up to 94.6 ps): node-file leaf parents behind the group gates, the sorter's result gate and the upper buffers of the `fab_clk` register tree. A buffer fed by a clock gate is not copied, because copied gates' branches arrived up to 53 ps after the free registers (run r31). The attempts at the tree's structure are in the records of runs r27 to r35.
-- The hold-buffer count is 2,027 against release 1.1's 1,874 (release 1.2: 2,053).
-- Setup falls with the swap where the job expected it to: +158.0 and +225.8 ps at TT and FF in `func` (release 1.2: +221.2 and +280.5), and +92.6 ps at SS in `shift` (+217.9). The worst signal slew at SS is 319.2 ps against the Liberty limit of 320 ps (release 1.2: 290.5 ps): the stage allows a swap up to the limit and keeps no margin under it.
-- The port skew rose from 31.1 to 37.9 ps (limit 49.9 ps) without the wire rule.
-- The swap stage takes about 55 minutes (r47: 3,434 s). After a single pass whose check took any swap back, the next pass tries every remaining cell again (23 more swaps in 16 minutes in r46).
-- The flow's own final report at SS, which uses the flow constraints with `scan_en` and `scan_mode` free, reads +3.3 ps (r47) on paths from those two ports, which no sign-off mode times. The swap stage loads SS, TT and FF in one session, and the port budgets then reference the register nearest the mean clock arrival over all three corners, not at SS alone, so the stage saw those paths with more slack. The stage's own check of each sign-off mode at SS, in a session of its own, and the sign-off judge the modes.
+  In release 1.3 (r47) 5,633 cells off the trees kept LVT or SLVT (0.145 mW), 4,720 of them under 30 ps; in r51 5,971 (0.165 mW), 5,427 under 30 ps. Even with every cell off the tree in RVT, the block would leak about 1.07 mW (r51's kept cells' leakage scaled by the RVT to LVT and RVT to SLVT ratios of a DFFHQNx1 in the kit's SS views, 0.15 and 0.024; release 1.3: about 1.08 mW). Lower leakage needs cells off the trees with more setup slack at SS (the RTL is frozen, so a later job's synthesis or repair), an RVT clock tree judged against the tree's slew and skew targets, or SRAM views with a lower leakage.
+- The worst clock-tree pin reads 98.1 ps at SS (r51), 1.9 ps under the 100 ps limit, against 85.9 ps in release 1.3: the input of a buffer under the sequencer's event gate (`clkbuf_1_0_0_u_sequencer.event_clock_part60/A`). The new placement gave a new tree, and the cause of the rise was not looked into. The tree's 80 ps target at SS is missed on 10 buffer inputs: four under the sequencer's event gate (82.5 to 98.1 ps), a leaf under the sorter's result gate (96.9 ps) and five node-file leaf parents behind the group gates (80.5 to 87.7 ps). A buffer fed by a clock gate is not copied, because copied gates' branches arrived up to 53 ps after the free registers (run r31). The attempts at the tree's structure are in the records of runs r27 to r35.
+- The block holds 2,606 hold buffers (r51), against 2,027 in release 1.3 and 1,874 in release 1.1; the tree stage's hold repair inserted 2,216 of them. The rise was not looked into.
+- Setup falls with the swap where the job of release 1.3 expected it to: +154.9 and +231.8 ps at TT and FF in `func` (release 1.2: +221.2 and +280.5). The worst signal slew at SS is 309.0 ps against the Liberty limit of 320 ps (release 1.3: 319.2 ps): the stage allows a swap up to the limit and keeps no margin under it. The stage with a 90% margin (release 1.4's line, commit b3805e6) stopped three times in r51 on pins whose slew rose with no swapped cell near them, and the cause was not found (run r51's record).
+- The swap stage takes about 50 minutes (r51: 2,950 s; r47: 3,434 s). After a single pass whose check took any swap back, the next pass tries every remaining cell again.
+- The flow's own final report at SS, which uses the flow constraints with `scan_en` and `scan_mode` free, reads +9.8 ps (r51; r47: +3.3 ps) on paths from those two ports, which no sign-off mode times. The swap stage loads SS, TT and FF in one session, and the port budgets then reference the register nearest the mean clock arrival over all three corners, not at SS alone, so the stage saw those paths with more slack. The stage's own check of each sign-off mode at SS, in a session of its own, and the sign-off judge the modes.
+- The ECO's setup repair leaves out buffer removal, since in r51 the resizer's trial removal of a placement buffer stopped the stage with RSZ-0074 (run r51's record). Setup repair then sizes cells, swaps pins and adds buffers only.
 - The double-width wire rule cannot be drawn in this kit: the width table of M2 to M7 allows the minimum width and then only widths that cover whole tracks (on M4 0.024 um, then 0.120 um), and the layers are rectangle-only (run r28's record). Five times the width on M6 and M7 also stops global route on GRT-0229 (run r30's record).
 - GRT-0229, which stopped plan D of run r27 in its first global route, is a fault of the global router: where 17 or more ruled nets find no room on one edge, each is charged 100 times its cost and the sum passes the router's sanity bound (100 times the edge's capacity), so an overflow that it clears otherwise stops the run. The smallest case found and its steps are in run r27's record. The released tree, at the default rule, does not meet it.
-- The ECO stage's route, though it moves no other wire, still takes 30 to 55 minutes: pin access and each iteration of the detailed router walk the whole die (r47: 3,222 s for the two rounds, 76 nets).
-- The clean release run took 4.09 hours (r47: 14,731 s at 8 threads), 5.5 minutes over the job's aim of 4 hours, against release 1.2's 5.8 hours. Its detailed route took 1,990 s (release 1.2: 9,408 s), the new swap stage 3,434 s and the ECO 3,222 s; its global route, detailed route and ECO took 1,380 s longer than in r46, with other runs beside it.
-- The abstract gains the RVT implant layers (RVTN, RVTP) among its obstructions; the job expected it not to change. Its pins, outline, supply straps and metal obstructions are release 1.2's.
+- The ECO stage's route, though it moves no other wire, still takes 30 to 60 minutes: pin access and each iteration of the detailed router walk the whole die (r51: 2,714 s for round 1's three attempts, 50 nets; the stage 3,571 s).
+- The clean rebuild of release 1.3.1 in one run (r52, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b) had not ended at this commit, so its time against the 4-hour aim and its verdict are not yet on record. Release 1.3's clean run took 4.09 hours (r47: 14,731 s at 8 threads), 5.5 minutes over the aim.
+- The abstract carries the RVT implant layers (RVTN, RVTP) among its obstructions since release 1.3; release 1.3.1's equals release 1.3's.
 - The clock network's power of release 1.1 was not read, so the trees of releases 1.1 and 1.2 are compared by total power only (43.7 against 42.6 mW).
-- Guide demand at global route reaches 2.44 of capacity on M2 over the bit-slice arrays, although detailed route ends at 0 markers.
-- A finding about the design: the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports. With it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power. Its mutant survives, with the reason in the test plan.
+- Guide demand at global route reaches 2.30 of capacity on M2 at worst (r51, `make congestion`; release 1.3: 2.44, over the bit-slice arrays), although detailed route ends at 0 markers.
+- Findings about the design, from the mutant draw (test plan): the `write` term in the clock-gate enable of each stub queue entry changes nothing at the ports, since with it stuck at 1 an entry is also loaded when no word for it arrives, which no read can see, so the term only saves clock power; the weight fetch's `MERGE` state test and the edge finder's start condition with the template access state stuck at idle change no behaviour at the ports either. Their mutants survive, with the reasons in the test plan.
 
 ## Release 1.4, deferred
 
@@ -107,6 +105,40 @@ What holds it back (run r50's record gives the detail):
 - The tree. A buffer that a clock gate drives is not copied, and behind the node file's sum gates, the sorter's result gate and the sequencer's event gate it now drives 8 to 14 BUFx24 copies over 80 to 100 um, up to 120.2 ps at SS. Four weight-fetch register clock pins read 67.1 ps at TT.
 - The event window. The registers take 1.42 mW less over the window, but the clock network takes 2.02 mW more: 286 more buffers above the leaves (the BUFx24 beside each new gate and the delay buffers that balance the early lane branches, which run on every edge) and 222 more leaf buffers, whose internal power doubled. Over the whole workload, where the enables are high a quarter of the time or less, the block saves 2.34 mW.
 - Synthesis merges the per-cluster copies of the lane step valid, and the node file's two valids, into the sequencer's `stage_valid_q`, so one register drives the gates across the array. The flow keeps no copy yet.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit 096e05b. It mends the stream queue, which lost the next crossing while a `last` waited for its partner, and lays the design out again on release 1.3's outline, floorplan, constraints and flow; the specification's limits and the locked testbench are those that the sign-off's `lock` group compares.
+
+- The fault: a stream's `last` stayed at the head of its queue until the pairing unit gave its verdict, up to 64 cycles later, so a next event that the link rules allow (eight kept stubs right after the early `last`) met a full queue, and its eighth kept stub took the overflow path; the crossing gave no candidates and `UNPAIRED_COUNT` rose. Test `pairing_early_next` of `test=pairing` (written with the reference model: barrel early and endcap early, waiting on a null word and on a stub word, and a run of six crossings at the 350-cycle spacing) fails on release 1.3's RTL with 25 errors, `EVENT_COUNT` 8 of 15 and `UNPAIRED_COUNT` 14.
+- The mend (commit a4862e9, `rtl/node_builder.sv`): the `last` leaves its queue at once and waits in a register of the node builder (`waiting_q`, one per stream), and that stream pops nothing more until the verdict. A verdict already there when the `last` reaches the head is taken in the same cycle, so every pop and event starts as before. The locked bench passes 12 of 12 with the new case, interval 350 and latency 379 cycles. The overflow rule outside the link rules is unchanged (specification, Events and pairing).
+- The flow (run r51's record): the ECO's setup repair leaves out buffer removal (6800294), after the resizer's trial removal of a buffer stopped it with RSZ-0074; its marker reader keeps the report's escaped bus names (763574c), after a held net named `lane_value\[191\]` was not found and its short stayed; the swap stage is release 1.3's with one more take-back, the drivers of the other inputs of a path's cells where a miss has no swapped cell on or beside its path (776427d). `flow/cts.tcl` says above the tree builder that the stage keeps the default wire rule on every tree net.
+
+From a fresh clone with an empty build folder, at 8 threads:
+
+- r51: the layout run, `make views clock_pins gds final_report cts_report congestion` from commit a4862e9, restarted at the ECO and the swap stage after each of the mends above with the stages before them kept (`scripts/stage.py` compares content); its views are committed at 096e05b. Then `make signoff SIGNOFF_ARGS=--record` on the same build at 096e05b, which reran only the sign-off and the own checks: SIGNOFF PASS with 29 groups passed (frozen, antenna, levels and faults have nothing to judge, and record only writes with `--record`), the rebuild of all seven committed views among them, and all ten own checks passed. The figures that it wrote to `runs/signoff.csv` are committed with this release's record.
+- r52: `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b with an empty build folder, uninterrupted, the same build from nothing; it had not ended at this commit (its databases up to the clock tree equal r51's byte for byte, and its routed layout equals r51's).
+- r53: `signoff run signoff/gnf_engine.toml --release` on r51's build gave SIGNOFF PASS under the release bars (30 groups passed, the record among them), in 1,521 s.
+- DRC coverage: r51's own draw and four more (`--seed` 1 to 4, each with its own output folder, on r51's build) judged 163 of the die's 276 windows together (59.1%), with no violation in any (`scripts/drc_windows.py`); r53's draw judged the same windows as r51's.
+
+| Figure at SS unless named | Release 1.3.1 (r51) | Release 1.3 (r47) |
+|---|---|---|
+| Setup in `func`, SS / TT / FF | +20.0 / +154.9 / +231.8 ps | +20.0 / +158.0 / +225.8 ps |
+| Setup in `shift` at SS | +174.0 ps | +92.6 ps |
+| Hold, SS / TT / FF, both modes | +31.5 / +18.2 / +8.2 ps | +31.1 / +17.3 / +8.9 ps |
+| Worst tree pin, SS / TT / FF | 98.1 / 95.2 / 95.9 ps | 85.9 / 82.5 / 84.8 ps |
+| Register clock pins at TT | 40.4 ps | 52.0 ps |
+| Port skew | 36.0 ps | 37.9 ps |
+| Hold buffers | 2,606 | 2,027 |
+| Power, whole workload | 42.11 mW | 42.20 mW |
+| Leakage | 1.222 mW | 1.213 mW |
+| Worst signal slew | 309.0 ps | 319.2 ps |
+| SLVT share | 1,201 of 79,908 standard cells (1.50%) | 966 of 79,762 (1.21%) |
+| Cells after synthesis, flip-flops | 75,827, 11,354 | 76,217, 11,352 |
+| Interval, latency | 350, 379 cycles | 350, 379 cycles |
+| Coverage, mutants | 99.6% lines, 99.3% branches; 96.7% of all and 90.0% of control mutants | 99.6, 99.3; 96.7, 95.0 |
+
+The release's views are the files in `views/` of commit 096e05b (abstract LEF, equal to release 1.3's; late and early Liberty at SS, TT and FF), written by r51's `make views`. The read-back passes on them (every output figure lies 0.19 to 1.99 ps on the safe side of the routed block at SS, TT and FF, for each transition at 4, 23.5 and 38.5 fF, and every input figure equals it within 0.001 ps). The mend was laid out by a new layout run, so no ECO or metal-change script on release 1.3's database was written. The record is `runs/r51_release_1_3_1.rst`. The integration notes (`doc/integration.rst`) and the pin order (`doc/pin_order.rst`, unchanged) go with the views.
 
 ## Release 1.3
 
@@ -221,4 +253,4 @@ Every stage reruns only when the content of one of its inputs changes (`scripts/
 | `scripts/` | stage runner and own checks |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table, records and the sign-off record |
-| `views/` | hand-off views of release 1.3 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r46 and rebuilt byte for byte by the release run r47, whose own checks read them back. Release 1.2's views are those of commit 2c0d3c3, release 1.1's those of 20348ca |
+| `views/` | hand-off views of release 1.3.1 (abstract LEF, late and early Liberty at SS, TT and FF), generated by `make views` in run r51 and compared equal by the rebuild check of its sign-off, whose own checks read them back. Release 1.3's views are those of commit 64ddaa1, release 1.2's those of 2c0d3c3, release 1.1's those of 20348ca |
