@@ -1,6 +1,6 @@
-=====================================================================
+============================================================================
 r51 to r53: release 1.3.1, release 1.3's design with the stream queue mended
-=====================================================================
+============================================================================
 
 Release 1.3.1 is release 1.3's design (commit 64ddaa1) with one RTL change
 in ``rtl/node_builder.sv`` (commit a4862e9): a stream's ``last`` leaves its
@@ -20,7 +20,9 @@ holds r51's views, is the release candidate.
   ``make signoff SIGNOFF_ARGS=--record`` on the same build, which reran
   only the sign-off command and the own checks, since no stage's inputs had
   changed (``scripts/stage.py`` compares content). Its sign-off took 1,404
-  s and its own checks about 530 s, with r52 beside it.
+  s and its own checks about 530 s, with r52 beside it. ``make image`` in
+  the same clone, during that sign-off, drew the placed picture
+  (``runs/placed.png``); its stages before the picture were kept.
 - r52: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 096e05b,
   next to the locked limits, with an empty build folder, at 8 threads,
   uninterrupted: the same build from nothing, to show that the result
