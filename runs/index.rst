@@ -483,6 +483,16 @@ placement.
      - 0 router markers, DRC and LVS clean
      - 62.0% utilization
 
+   * - r52, in :doc:`r51_release_1_3_1`
+     - 096e05b, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - make signoff: every stage, swap, clock pins, views, sign-off run (SIGNOFF PASS, lock and rebuild checks passed), own checks 10 of 10; layout, netlist, views, reports and sign-off figures equal to r51's; 14,438 s
+     - +20.0 (SS, sign-off)
+     - 0
+     - 8.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 62.0% utilization
+
    * - r53, in :doc:`r51_release_1_3_1`
      - 096e05b, r51's build
      - ``signoff run --release``: SIGNOFF PASS under the release bars, 30 groups, the record among them; 1,521 s

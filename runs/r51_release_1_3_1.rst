@@ -26,7 +26,8 @@ holds r51's views, is the release candidate.
 - r52: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 096e05b,
   next to the locked limits, with an empty build folder, at 8 threads,
   uninterrupted: the same build from nothing, to show that the result
-  rebuilds from the committed files in one run (section Equal builds).
+  rebuilds from the committed files in one run. SIGNOFF PASS, own checks 10
+  of 10, 14,438 s (section Equal builds).
 - r53: ``signoff run signoff/gnf_engine.toml --release -j 8`` with an output
   folder of its own, on r51's build in r51's clone, after r51's sign-off.
 - DRC draws: ``signoff run signoff/gnf_engine.toml --only drc --seed N -j 4``
@@ -187,7 +188,8 @@ Stages of r51
 =============
 
 Each figure is the stage's time in the pass that finished; the passes that
-stopped (above) are left out. r52's column is that of the clean rebuild, given for the stages that had ended when this record was written (r52 was then in its ECO stage).
+stopped (above) are left out. r52's column is that of the clean rebuild,
+uninterrupted, in which each stage ran once.
 
 .. list-table::
    :header-rows: 1
@@ -229,32 +231,32 @@ stopped (above) are left out. r52's column is that of the clean rebuild, given f
      - markers 31,779, 6,160, 4,965, 198, 8, 1, 1, then 0
    * - ECO, two rounds
      - 3,571
-     - 
+     - 2,919
      - 3,222
      - round 1: setup at SS -7.4 to +20.0 ps, hold at FF +0.5 to +6.1 ps; 12 cells added, 10 resized, 50 nets rerouted in three attempts (the first stopped on DRT-1231 at a scan-enable pin, the second left 2 markers); round 2 passed the database on unchanged; no other net changed
    * - threshold-voltage swap
      - 2,950
-     - 
+     - 3,538
      - 3,434
      - 68,079 LVT and 3,897 SLVT cells to RVT, 797 SLVT to LVT in three passes; setup at SS +20.0 ps in ``func``, +174.0 ps in ``shift``
    * - GDS, final reports, tree report, congestion map, clock pins
      - 551
-     - 
+     - 706
      - 634
      - every clock-tree pin within 100 ps
    * - views
      - 1,012
-     - 
+     - 1,258
      - 1,180
      -
    * - sign-off command, own checks and make's own steps
      - 1,934
-     - 
+     - 1,955
      - 2,265
      - SIGNOFF PASS; own checks 10 of 10
    * - whole run
      - 14,288 in the passes that finished
-     - 
+     - 14,438
      - 14,731
      -
 
@@ -354,14 +356,37 @@ these figures:
 Equal builds
 ============
 
-r52's databases up to the tree (the synthesis netlist and database, the
-floorplan, scan, slice, grid, placement and stitching databases and
-``9_cts.odb``) are byte for byte equal to r51's. Its global-route and
-detailed-route databases differ from r51's in 1,552 and 669 bytes, while
-the DEF that OpenROAD writes from each pair is equal, as are the global-route
-report and the router's marker count after each iteration; the differences
-lie in the databases' own bytes, not in the layout. The later stages of r52
-had not ended when this record was written.
+r52, the clean rebuild of 096e05b in one uninterrupted run, gave **SIGNOFF
+PASS** with the same 29 groups passed and the same groups not applicable as
+r51, and all ten own checks passed, in 14,438 s (4.01 hours) at 8 threads,
+with r51's sign-off, r53, the four DRC draws, two reads of r51's database
+and a CI rehearsal beside it for part of the time. The
+rebuild check found its seven views equal to the committed ones, and the
+``runs/signoff.csv`` that it wrote equals r51's byte for byte. Each of the 94
+figures of its sign-off report equals r51's but the RTL simulation's time.
+
+- Equal byte for byte: the synthesis netlist and database, the floorplan,
+  scan, slice, grid, placement and stitching databases, ``9_cts.odb``, the
+  ECO's DEF and netlist (``12_eco.def``, ``12_eco.v``), ``final.def`` and
+  ``final.v``, the views (abstract, netlist, both modes' SDC and the six
+  timing models), the swap list and mode check, the final timing reports at
+  SS, TT and FF, the clock-pin tables and report, the chain and slot tables,
+  the route and congestion reports, and the routed picture and slew map.
+- Different in their own bytes only: the databases from global route on
+  (``10_grt.odb``, ``11_route.odb``, ``12_eco.odb``, ``final.odb``) differ
+  from r51's in 1,552, 669, 766 and 766 bytes, while the DEF that
+  OpenROAD writes from the global-route and the detailed-route pair is
+  equal, as are the router's marker counts after each iteration and the
+  DEF and netlist that the later stages write; the extracted parasitics
+  differ in their date line; the GDS has the same 14,001,958 records, which
+  differ only in the dates of the library's and 222 structures' begin
+  records (read record by record); the ECO's report differs in the times of
+  its route attempts and its list of nets only in their order, and the swap
+  summary in its run time.
+
+r52 took 38 s over the 4-hour aim of release 1.3's job (14,400 s). Its ECO
+took 2,919 s and its swap stage 3,538 s, against r51's 3,571 s and 2,950 s,
+each with other runs beside it for part of the time.
 
 DRC coverage
 ============

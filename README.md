@@ -6,13 +6,13 @@ The GNF engine is the overlap-region muon graph-network fusion engine of a Level
 
 The picture shows the placed database of run r51, the release 1.3.1 build, drawn by `scripts/layout_image.py` (`make image` in r51's clone): the six SRAM macros in green (stub buffers at the west corners, templates beside the edge finder, weights at the east end with the row-free channel between them), the node file bit slices in blue with the gather selects in purple at its middle, the lane registers in red, and all other cells in grey. `runs/r51_routed.png` shows the routed wires of release 1.3.1, and `runs/r51_clock_slew_TT.png` the slew of every register clock pin at TT (`scripts/clock_slew_image.py`: grey under 40 ps, blue to 50, orange to 57, red to 60; black rings are clock gates), both drawn by r51. Release 1.3's are `runs/r46_routed.png` and `runs/r46_clock_slew_TT.png`, release 1.2's `runs/routed.png` and `runs/clock_slew_TT.png` (r37). The mended RTL gave a new synthesis and so a new placement; the placed picture of releases 1.0 to 1.3 is `runs/placed.png` at commit 64ddaa1.
 
-**Release 1.3.1 is commit 096e05b; release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3.1 is release 1.3's design with the stream queue mended (see "Release 1.3.1"): a stream's `last` leaves its queue at once and waits for its pairing verdict in a register of the node builder, so that an event that waits for its partner takes no queue room from the next one (test `pairing_early_next` in `test=pairing`, which fails on release 1.3's RTL). The outline, floorplan, constraints and the specification's limits are release 1.3's; the flow is release 1.3's with two mends to the ECO stage and one to the swap stage. Run r51 laid the design out from an empty build folder, and `make signoff SIGNOFF_ARGS=--record` on its build gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), with all ten own checks passed; run r53, `signoff run signoff/gnf_engine.toml --release` on r51's build, gave SIGNOFF PASS under the release bars. Run r52, the same `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b with an empty build folder, had not ended at this commit: its databases up to the clock tree equal r51's byte for byte, and its routed layout equals r51's (run r51's record). `signoff/pending` is empty. Setup at SS is +20.0 ps in `func`, hold is above release 1.2's at every corner, every clock-tree pin is inside 100 ps (worst 98.1 ps at SS), the register clock pins are within the tree's 57 ps target at TT (40.4 ps), and the port skew is 36.0 ps (limit 49.9 ps). Power at SS is 42.11 mW with 1.222 mW of leakage, against release 1.3's 42.20 and 1.213 mW; the leakage target of release 1.3 stays missed (see Open). Release 1.4's clock gates are not on main: their RTL and flow are at commit 2f01b3a, and their candidate r50 failed the tree's slew limits (see "Release 1.4, deferred").
+**Release 1.3.1 is commit 096e05b; release 1.3 is commit 64ddaa1; release 1.2 is commit 2c0d3c3; release 1.1 is commit 20348ca; release 1.0 is commit 4b4c84d.** Release 1.3.1 is release 1.3's design with the stream queue mended (see "Release 1.3.1"): a stream's `last` leaves its queue at once and waits for its pairing verdict in a register of the node builder, so that an event that waits for its partner takes no queue room from the next one (test `pairing_early_next` in `test=pairing`, which fails on release 1.3's RTL). The outline, floorplan, constraints and the specification's limits are release 1.3's; the flow is release 1.3's with two mends to the ECO stage and one to the swap stage. Run r51 laid the design out from an empty build folder, and `make signoff SIGNOFF_ARGS=--record` on its build gave SIGNOFF PASS (29 groups, the lock of the testbench and the rebuild of all seven committed views among them), with all ten own checks passed; run r53, `signoff run signoff/gnf_engine.toml --release` on r51's build, gave SIGNOFF PASS under the release bars. Run r52, the same `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b with an empty build folder, uninterrupted, gave SIGNOFF PASS and all ten own checks passed in 14,438 s (4.01 hours) at 8 threads; its layout, netlist, views, reports and sign-off figures equal r51's (run r51's record). `signoff/pending` is empty. Setup at SS is +20.0 ps in `func`, hold is above release 1.2's at every corner, every clock-tree pin is inside 100 ps (worst 98.1 ps at SS), the register clock pins are within the tree's 57 ps target at TT (40.4 ps), and the port skew is 36.0 ps (limit 49.9 ps). Power at SS is 42.11 mW with 1.222 mW of leakage, against release 1.3's 42.20 and 1.213 mW; the leakage target of release 1.3 stays missed (see Open). Release 1.4's clock gates are not on main: their RTL and flow are at commit 2f01b3a, and their candidate r50 failed the tree's slew limits (see "Release 1.4, deferred").
 
 The RTL is frozen. Since the freeze it has changed on main once, at a4862e9, for the stream queue (reason: the failing test `pairing_early_next`); release 1.4's clock gates (48b9166) lifted the freeze on a line that main no longer carries. The frozen outline is a die of 229.500 x 114.750 um and a core of 225.180 x 112.590 um, the outline that 56% starting utilization gave on the first synthesis (run r01); the specification's limits hold it as the goal `die_area_um2` of at most 26,335.2 um2. An RTL change now needs a reason from a report, a review finding or a failing test, named in its commit. The design is flat, so there is no hierarchy to time flat: every sign-off figure is already a flat figure.
 
 ## Targets and results
 
-Figures come from run r51 (commit 096e05b's design and views, release 1.3.1) unless named otherwise; release 1.3's (run r47) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
+Figures come from run r51 (commit 096e05b's design and views, release 1.3.1) unless named otherwise, and run r52, its clean rebuild, gave the same sign-off figures; release 1.3's (run r47) are in brackets where they differ. Every timing and power figure rests on the typical-only fakeram7 views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,11 +39,11 @@ Figures come from run r51 (commit 096e05b's design and views, release 1.3.1) unl
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | r51 |
 | Mutants | 85% of all, 70% of control | 96.7% of all, 90.0% of control (95.0%); three survivors have written reasons (test plan) | r51 |
 | Scan chains | 16, chain 15 on fab_clk | 16 chains over 11,344 flip-flops; the shift simulation passes on all of them on the routed netlist | r51 |
-| Clean release run | within 4 hours at 8 threads (release 1.3's aim) | not yet measured: r52, the clean rebuild of 096e05b, had not ended at this commit; r51, restarted after each mend of a stage, spent 14,288 s in the passes that finished (r47: 14,731 s) | r51, r52 |
+| Clean release run | within 4 hours at 8 threads (release 1.3's aim) | 4.01 h, 14,438 s (4.09 h, 14,731 s), 38 s over the aim; detailed route 2,032 s (1,990), ECO 2,919 s (3,222), swap stage 3,538 s (3,434) | r52 |
 
 ## Closed and open
 
-Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the stream queue mend with its test `pairing_early_next`, the testbench with coverage and mutants in CI (locked since release 1.3's job), the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target, every net at the default wire rule since release 1.3), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the threshold-voltage recovery stage that moves no cell and no wire, with its own check, the power read by kind (`flow/power_kinds.tcl`, `scripts/power_breakdown.py`, specification, Power), the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` with SIGNOFF PASS from a clean checkout (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2, r47 for release 1.3) and, for release 1.3.1, on r51's build (the rebuild from a clean checkout, r52, had not ended at this commit), releases 1.0 (r21), 1.1 (r25), 1.2 (r38), 1.3 (r48) and 1.3.1 (r53), the cause of release 1.2's long route (runs r40 to r42) and its fix, and CI.
+Closed: the specification, interface, microarchitecture and test plan (`doc/`), the design review record, the reference model and its cases, the full-size RTL (frozen), the stream queue mend with its test `pairing_early_next`, the testbench with coverage and mutants in CI (locked since release 1.3's job), the constraints by mode with the clock-path transition limit, the floorplan (SRAM pins on the M4 tracks, pin channels, a row-free channel between the weight macros, taps in every row), scan chains, the clock trees of the specification's plan (inside the 100 ps clock-path limit at every pin, register clock pins under the 57 ps target, every net at the default wire rule since release 1.3), routing to GDS with 0 markers, the ECO stage that reroutes only its own nets, the threshold-voltage recovery stage that moves no cell and no wire, with its own check, the power read by kind (`flow/power_kinds.tcl`, `scripts/power_breakdown.py`, specification, Power), the hand-off views (`make views`) with late and early timing models that bound the routed block, their read-back as an own check, the slew report of every clock-tree pin (`make clock_pins`) and its own check, the integration notes (`doc/integration.rst`), the own checks, `make signoff` with SIGNOFF PASS from a clean checkout (r20 for release 1.0, r24 for release 1.1, r37 for release 1.2, r47 for release 1.3) and, for release 1.3.1, on r51's build (and from a clean checkout, r52), releases 1.0 (r21), 1.1 (r25), 1.2 (r38), 1.3 (r48) and 1.3.1 (r53), the cause of release 1.2's long route (runs r40 to r42) and its fix, and CI.
 
 Open:
 
@@ -68,7 +68,7 @@ Open:
 - The double-width wire rule cannot be drawn in this kit: the width table of M2 to M7 allows the minimum width and then only widths that cover whole tracks (on M4 0.024 um, then 0.120 um), and the layers are rectangle-only (run r28's record). Five times the width on M6 and M7 also stops global route on GRT-0229 (run r30's record).
 - GRT-0229, which stopped plan D of run r27 in its first global route, is a fault of the global router: where 17 or more ruled nets find no room on one edge, each is charged 100 times its cost and the sum passes the router's sanity bound (100 times the edge's capacity), so an overflow that it clears otherwise stops the run. The smallest case found and its steps are in run r27's record. The released tree, at the default rule, does not meet it.
 - The ECO stage's route, though it moves no other wire, still takes 30 to 60 minutes: pin access and each iteration of the detailed router walk the whole die (r51: 2,714 s for round 1's three attempts, 50 nets; the stage 3,571 s).
-- The clean rebuild of release 1.3.1 in one run (r52, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b) had not ended at this commit, so its time against the 4-hour aim and its verdict are not yet on record. Release 1.3's clean run took 4.09 hours (r47: 14,731 s at 8 threads), 5.5 minutes over the aim.
+- The clean release run took 14,438 s (r52, 4.01 hours at 8 threads), 38 s over release 1.3's aim of 4 hours (r47: 4.09 hours), with other runs beside it for part of the time: its ECO took 2,919 s, its swap stage 3,538 s and its detailed route 2,032 s.
 - The abstract carries the RVT implant layers (RVTN, RVTP) among its obstructions since release 1.3; release 1.3.1's equals release 1.3's.
 - The clock network's power of release 1.1 was not read, so the trees of releases 1.1 and 1.2 are compared by total power only (43.7 against 42.6 mW).
 - Guide demand at global route reaches 2.30 of capacity on M2 at worst (r51, `make congestion`; release 1.3: 2.44, over the bit-slice arrays), although detailed route ends at 0 markers.
@@ -117,7 +117,7 @@ Release 1.3.1 is commit 096e05b. It mends the stream queue, which lost the next 
 From a fresh clone with an empty build folder, at 8 threads:
 
 - r51: the layout run, `make views clock_pins gds final_report cts_report congestion` from commit a4862e9, restarted at the ECO and the swap stage after each of the mends above with the stages before them kept (`scripts/stage.py` compares content); its views are committed at 096e05b. Then `make signoff SIGNOFF_ARGS=--record` on the same build at 096e05b, which reran only the sign-off and the own checks: SIGNOFF PASS with 29 groups passed (frozen, antenna, levels and faults have nothing to judge, and record only writes with `--record`), the rebuild of all seven committed views among them, and all ten own checks passed. The figures that it wrote to `runs/signoff.csv` are committed with this release's record.
-- r52: `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b with an empty build folder, uninterrupted, the same build from nothing; it had not ended at this commit (its databases up to the clock tree equal r51's byte for byte, and its routed layout equals r51's).
+- r52: `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 096e05b with an empty build folder, uninterrupted, built every stage, the swap, the GDS, the clock-pin report and the views, and gave SIGNOFF PASS with the same 29 groups passed and all ten own checks passed, in 14,438 s at 8 threads. Its databases up to the tree, its ECO and final DEF and netlist, its views, reports and pictures equal r51's byte for byte, the routed databases differ only in their own bytes (their DEF is equal), the GDS only in its dates, and the `runs/signoff.csv` that it wrote equals r51's.
 - r53: `signoff run signoff/gnf_engine.toml --release` on r51's build gave SIGNOFF PASS under the release bars (30 groups passed, the record among them), in 1,521 s.
 - DRC coverage: r51's own draw and four more (`--seed` 1 to 4, each with its own output folder, on r51's build) judged 163 of the die's 276 windows together (59.1%), with no violation in any (`scripts/drc_windows.py`); r53's draw judged the same windows as r51's.
 
